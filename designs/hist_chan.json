@@ -48,7 +48,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle"
+      "+test=idle",
+      "+test=collide",
+      "+test=sweep",
+      "+test=edges",
+      "+test=remap",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=calib"
     ],
     "timescale": "1ns/1ps"
   },
