@@ -72,9 +72,9 @@ signoff:
 HANDOFF := build/handoff
 
 # GDS, netlist and SPEF of each level from its routed database and sign-off
-# extraction, the partition's abstract LEF and Liberty by corner, and the SDC
+# extraction, each level's abstract LEF and Liberty by corner, and the SDC
 # of each level and mode.
-handoff:
+handoff: top-abstract
 	mkdir -p $(HANDOFF)/hist_chan $(HANDOFF)/hist_top
 	cp build/hist_chan/results/6_final.gds $(HANDOFF)/hist_chan/hist_chan.gds
 	cp build/signoff/hist_chan_full/layout/final.v $(HANDOFF)/hist_chan/hist_chan.v
@@ -84,6 +84,7 @@ handoff:
 	cp build/hist_top/results/6_final.gds $(HANDOFF)/hist_top/hist_top.gds
 	cp build/signoff/hist_top_full/layout/final.v $(HANDOFF)/hist_top/hist_top.v
 	cp build/signoff/hist_top_full/parasitics/*.spef $(HANDOFF)/hist_top/
+	cp build/hist_top/handoff_views/hist_top.lef build/hist_top/handoff_views/hist_top_*.lib $(HANDOFF)/hist_top/
 	cp constraints/hist_top.sdc constraints/hist_top_shift.sdc $(HANDOFF)/hist_top/
 
 clean:

@@ -71,23 +71,26 @@ CHAN_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
   OBJECTS_DIR=$(CHAN_BUILD)/objects \
   NUM_CORES=$(CHAN_CORES)
 
-chan-eco:
-	rm -rf $(CHAN_ECO)/results
-	$(CHAN_ORFS) run RUN_SCRIPT=$(abspath eco/hist_chan_eco_extract.tcl) \
-	  RUN_LOG_NAME_STEM=6_1_eco_extract \
-	  CHAN_ECO_RESULTS=$(CHAN_ECO)/results
-	$(CHAN_ORFS) run RUN_SCRIPT=$(abspath eco/hist_chan_eco.tcl) \
-	  RUN_LOG_NAME_STEM=6_1_eco \
-	  CHAN_ECO_RESULTS=$(CHAN_ECO)/results
-	$(CHAN_ORFS) run RUN_SCRIPT=$(abspath eco/hist_chan_eco_route.tcl) \
-	  RUN_LOG_NAME_STEM=6_1_eco_route \
-	  CHAN_ECO_RESULTS=$(CHAN_ECO)/results
-	cp $(CHAN_BUILD)/results/6_1_fill.sdc $(CHAN_ECO)/results/6_1_fill.sdc
-	cp $(CHAN_BUILD)/results/6_1_fill.sdc $(CHAN_ECO)/results/6_final.sdc
-	$(CHAN_ECO_ORFS) do-6_report do-gds
+# $(1) ORFS command, $(2) its ECO twin, $(3) build folder, $(4) ECO folder,
+# $(5) the level's edits
+define run_eco
+	rm -rf $(4)/results
+	$(1) run RUN_SCRIPT=$(abspath eco/eco_extract.tcl) \
+	  RUN_LOG_NAME_STEM=6_1_eco_extract ECO_RESULTS=$(4)/results
+	$(1) run RUN_SCRIPT=$(abspath $(5)) \
+	  RUN_LOG_NAME_STEM=6_1_eco ECO_RESULTS=$(4)/results
+	$(1) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) \
+	  RUN_LOG_NAME_STEM=6_1_eco_route ECO_RESULTS=$(4)/results
+	cp $(3)/results/6_1_fill.sdc $(4)/results/6_1_fill.sdc
+	cp $(3)/results/6_1_fill.sdc $(4)/results/6_final.sdc
+	$(2) do-6_report do-gds
 	for view in odb def v spef sdc gds; do \
-	  cp $(CHAN_ECO)/results/6_final.$$view $(CHAN_BUILD)/results/6_final.$$view || exit 1; \
+	  cp $(4)/results/6_final.$$view $(3)/results/6_final.$$view || exit 1; \
 	done
+endef
+
+chan-eco:
+	$(call run_eco,$(CHAN_ORFS),$(CHAN_ECO_ORFS),$(CHAN_BUILD),$(CHAN_ECO),eco/hist_chan_eco.tcl)
 	$(MAKE) --no-print-directory chan-budget CHAN_BUDGET_STAGE=6_final
 
 # Clock latency from the partition clock pin, for the top's tree and
@@ -115,16 +118,21 @@ chan-report:
 # would otherwise count into every arc.
 CHAN_VIEWS := $(CHAN_BUILD)/views
 
-chan-views:
-	mkdir -p $(CHAN_VIEWS)
-	cp $(CHAN_BUILD)/results/6_final.odb $(CHAN_BUILD)/results/6_views.odb
-	cp $(CHAN_BUILD)/results/6_final.spef $(CHAN_BUILD)/results/6_views.spef
-	grep -v '^set_driving_cell' $(CHAN_BUILD)/results/6_final.sdc > $(CHAN_BUILD)/results/6_views.sdc
+# $(1) ORFS command, $(2) build folder, $(3) design, $(4) views folder
+define write_views
+	mkdir -p $(4)
+	cp $(2)/results/6_final.odb $(2)/results/6_views.odb
+	cp $(2)/results/6_final.spef $(2)/results/6_views.spef
+	grep -v '^set_driving_cell' $(2)/results/6_final.sdc > $(2)/results/6_views.sdc
 	for corner in slow typ fast; do \
-	  $(CHAN_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
-	  cp $(CHAN_BUILD)/results/hist_chan_$$corner.lib $(CHAN_VIEWS)/hist_chan_$$corner.lib; \
+	  $(1) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
+	  cp $(2)/results/$(3)_$$corner.lib $(4)/$(3)_$$corner.lib; \
 	done
-	cp $(CHAN_BUILD)/results/hist_chan.lef $(CHAN_VIEWS)/hist_chan.lef
+	cp $(2)/results/$(3).lef $(4)/$(3).lef
+endef
+
+chan-views:
+	$(call write_views,$(CHAN_ORFS),$(CHAN_BUILD),hist_chan,$(CHAN_VIEWS))
 
 # Layout picture for the README and the run records
 chan-image:

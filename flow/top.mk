@@ -16,20 +16,21 @@ TOP_CHAN_VIEWS  := $(if $(wildcard build/hist_chan/views/hist_chan.lef),$(abspat
 TOP_CHAN_GDS    := $(abspath build/hist_chan/results/6_final.gds)
 TOP_CHAN_BUDGET := $(abspath constraints/hist_chan_budget.tcl)
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
   CHAN_VIEWS=$(TOP_CHAN_VIEWS) \
   CHAN_GDS=$(TOP_CHAN_GDS) \
   TOP_CHAN_BUDGET=$(TOP_CHAN_BUDGET) \
-  WORK_HOME=$(TOP_BUILD) \
-  RESULTS_DIR=$(TOP_BUILD)/results \
-  LOG_DIR=$(TOP_BUILD)/logs \
-  REPORTS_DIR=$(TOP_BUILD)/reports \
+  WORK_HOME=$(1) \
+  RESULTS_DIR=$(1)/results \
+  LOG_DIR=$(1)/logs \
+  REPORTS_DIR=$(1)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
   NUM_CORES=$(TOP_CORES)
+TOP_ORFS = $(call top_orfs,$(TOP_BUILD))
 
 .PHONY: top-views top-synth top-floorplan top-place top-place-check top-place-timing top-image top-early top-ci top-clean
-.PHONY: top-cts top-grt top-route top-final top-backend top-clock-report top-layout-image top-signoff
+.PHONY: top-cts top-grt top-route top-final top-eco top-abstract top-backend top-clock-report top-layout-image top-signoff
 
 # ---------------------------------------------------------------------------
 # Implementation
@@ -65,7 +66,29 @@ top-final:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 
-top-backend: top-cts top-grt top-route top-final
+top-backend: top-cts top-grt top-route top-final top-eco
+
+# ---------------------------------------------------------------------------
+# ECO on the routed top
+# ---------------------------------------------------------------------------
+# As in the partition: the ECO repairs the routed and filled database of
+# top-final, which it leaves as it is, in a folder of its own, and its
+# results then replace 6_final.*, which sign-off reads.
+TOP_ECO := $(TOP_BUILD)/eco
+
+TOP_ECO_ORFS = $(call top_orfs,$(TOP_ECO))
+
+top-eco:
+	$(call run_eco,$(TOP_ORFS),$(TOP_ECO_ORFS),$(TOP_BUILD),$(TOP_ECO),eco/hist_top_eco.tcl)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Abstract LEF and Liberty by corner, written as the partition's are.
+TOP_VIEWS := $(TOP_BUILD)/handoff_views
+
+top-abstract:
+	$(call write_views,$(TOP_ORFS),$(TOP_BUILD),hist_top,$(TOP_VIEWS))
 
 # ---------------------------------------------------------------------------
 # Checks

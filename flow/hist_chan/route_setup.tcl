@@ -28,5 +28,5 @@ set_global_routing_layer_adjustment Metal5 0.00
 # The scripts resize, move or add cells, and the detailed placement at the
 # end of port_diodes.tcl legalizes them all.
 source [file join [file dirname [info script]] crossing_drivers.tcl]
-source [file join [file dirname [info script]] sram_drivers.tcl]
+source [file join [file dirname [info script]] ../common/sram_drivers.tcl]
 source [file join [file dirname [info script]] port_diodes.tcl]

@@ -42,47 +42,8 @@ puts "Output port drivers: $resized resized to sg13g2_buf_4"
 # SRAM input drivers
 # ---------------------------------------------------------------------------
 # Hold repair left a delay cell 408 um from the calibration table's A_DIN[13],
-# whose transition then reached 0.94 ns against 0.60 ns. Every buffer or
-# delay cell whose loads are all pins of one SRAM is moved onto the middle of
-# those pins, and the detailed placement below takes it to a free site.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] || [string match clk* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set loads {}
-  set macros {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-      lappend macros [$iterm getInst]
-    }
-  }
-  set macros [lsort -unique $macros]
-  if {[llength $macros] != 1 || ![[[lindex $macros 0] getMaster] isBlock] ||
-      [[[lindex $macros 0] getMaster] getName] eq "hist_chan" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    set box [$iterm getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set x [expr {$x / [llength $loads]}]
-  set y [expr {$y / [llength $loads]}]
-  lassign [$inst getLocation] old_x old_y
-  if {abs($old_x - $x) + abs($old_y - $y) > 20 * $dbu} {
-    $inst setLocation $x $y
-    incr moved
-  }
-}
-puts "SRAM drivers: $moved moved beside their pins"
+# whose transition then reached 0.94 ns against 0.60 ns.
+source [file join [file dirname [info script]] ../common/sram_drivers.tcl]
 
 # ---------------------------------------------------------------------------
 # Antenna diodes at the partition edges

@@ -1,5 +1,5 @@
 # ===========================================================================
-# hist_chan_eco_extract.tcl : parasitics of the routed partition for the ECO
+# eco_extract.tcl : parasitics of a routed level for its ECO
 # ===========================================================================
 
 # Extraction rewrites the wires of the database that it reads into a form
@@ -10,5 +10,5 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-file mkdir $::env(CHAN_ECO_RESULTS)
-write_spef $::env(CHAN_ECO_RESULTS)/6_1_eco_before.spef
+file mkdir $::env(ECO_RESULTS)
+write_spef $::env(ECO_RESULTS)/6_1_eco_before.spef

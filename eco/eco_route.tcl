@@ -1,10 +1,10 @@
 # ===========================================================================
-# hist_chan_eco_route.tcl : routing, antennas and fill of the ECO
+# eco_route.tcl : routing, antennas and fill of an ECO
 # ===========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set eco_results $::env(CHAN_ECO_RESULTS)
+set eco_results $::env(ECO_RESULTS)
 read_db $eco_results/6_0_eco_grt.odb
 if {![grt::have_routes]} {
   error "ECO: the database holds no global routes"
@@ -13,16 +13,7 @@ read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-proc report_state {label} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    puts [format "ECO %-6s %-5s setup WNS %7.3f  hold WNS %7.3f  TNS %7.3f" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  puts "ECO $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
-}
+source [file join [file dirname [info script]] eco_report.tcl]
 
 # ---------------------------------------------------------------------------
 # Routing and antennas
@@ -41,7 +32,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas
 if {![design_is_routed]} {
-  error "ECO: the partition has unrouted nets"
+  error "ECO: the design has unrouted nets"
 }
 
 # ---------------------------------------------------------------------------

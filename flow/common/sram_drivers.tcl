@@ -7,7 +7,8 @@
 # macro: u_bank_even/u_mem1/place4477 sat 290 um from A_DIN[22] and the path
 # into it missed setup by 0.40 ns. Every buffer or delay cell whose loads are
 # all pins of one SRAM is moved onto the middle of those pins, and the
-# detailed placement that follows takes it to the nearest free site.
+# detailed placement that follows takes it to the nearest free site. A
+# partition's pins are left alone.
 set block [ord::get_db_block]
 set moved 0
 set farthest 0.0
@@ -33,7 +34,8 @@ foreach inst [$block getInsts] {
     lappend macros [$iterm getInst]
   }
   set macros [lsort -unique $macros]
-  if {[llength $loads] == 0 || [llength $macros] != 1 || ![[[lindex $macros 0] getMaster] isBlock]} {
+  if {[llength $loads] == 0 || [llength $macros] != 1 ||
+      ![string match RM_IHPSG13_* [[[lindex $macros 0] getMaster] getName]]} {
     continue
   }
   set x 0

@@ -1,0 +1,39 @@
+# ===========================================================================
+# hist_top_eco.tcl : setup, hold and electrical repair on the routed top
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Margins
+# ---------------------------------------------------------------------------
+# The first routed top met setup by 0.15 ns in the flow and missed it by
+# 0.10 ns at sign-off, where an a21oi_1 in the m_axis_tready path drove
+# 84 fF of wire. Setup is sized to the same margin as in the partition,
+# hold is repaired to 0.05 ns, and no hold buffer may take a path under
+# 0.50 ns of setup slack.
+set hold_margin  0.05
+set setup_margin 0.50
+
+source [file join [file dirname [info script]] eco_open.tcl]
+source [file join [file dirname [info script]] eco_timing.tcl]
+
+# ---------------------------------------------------------------------------
+# Input port paths
+# ---------------------------------------------------------------------------
+# Flat timing of both levels counts an input's budget from the mean clock
+# arrival of every register, the partitions' included, which at the fast
+# corner lies 0.20 ns ahead of the TDC lane registers; the top alone counts
+# it from its own. Flat hold on tdc_stamp read -0.035 ns where the top read
+# +0.035 ns, so register inputs behind input ports keep 0.10 ns more hold.
+set port_margin [expr {$hold_margin + 0.10}]
+set port_loads {}
+foreach pin [hold_endpoints $port_margin -from [all_inputs -no_clocks]] {
+  if {[string match */D [get_full_name $pin]]} {
+    lappend port_loads $pin
+  }
+}
+patch_hold $port_margin $port_loads
+
+# Delay cells that repair put on SRAM inputs are moved beside those pins.
+source [file join [file dirname [info script]] ../flow/common/sram_drivers.tcl]
+
+source [file join [file dirname [info script]] eco_close.tcl]
