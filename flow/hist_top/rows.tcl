@@ -4,9 +4,12 @@
 
 # Standard cells live in the spine between the partitions. Rows start one
 # row clear of each partition edge, because the partition obstructs Metal1
-# up to its outline. Each spine SRAM keeps a 10 um halo on its pin side
-# only, and the rows above that halo hold its read register.
-set sram_halo 10.0
+# up to its outline. Each spine SRAM keeps a 10 um halo on its pin side,
+# and the rows above that halo hold its read register. Its other sides keep
+# 5 um: cells that abutted them broke the well and Metal1 spacing rules
+# (NW.b, NW.d, NW.f, NBL.b, NBL.d, M1.b) against the SRAM's own edge.
+set sram_halo      10.0
+set sram_side_halo 5.0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -42,24 +45,25 @@ if {$spine_bottom < 0 || $spine_top < 0} {
 set spine_bottom [expr {$spine_bottom + $row_height}]
 set spine_top    [expr {$spine_top - $row_height}]
 
-# SRAM keep-outs, extended on the pin side
+# SRAM keep-outs, widest on the pin side
 set keepouts {}
 foreach sram $srams {
   set box [$sram getBBox]
   set pin_box [[$sram findITerm A_CLK] getBBox]
   set halo [expr {round($sram_halo * $dbu)}]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  if {[$pin_box yMax] >= $y1 - $halo} {
-    set y1 [expr {$y1 + $halo}]
-  } elseif {[$pin_box yMin] <= $y0 + $halo} {
-    set y0 [expr {$y0 - $halo}]
-  } elseif {[$pin_box xMax] >= $x1 - $halo} {
-    set x1 [expr {$x1 + $halo}]
+  set side [expr {round($sram_side_halo * $dbu)}]
+  set x0 [expr {[$box xMin] - $side}]
+  set y0 [expr {[$box yMin] - $side}]
+  set x1 [expr {[$box xMax] + $side}]
+  set y1 [expr {[$box yMax] + $side}]
+  if {[$pin_box yMax] >= [$box yMax] - $halo} {
+    set y1 [expr {[$box yMax] + $halo}]
+  } elseif {[$pin_box yMin] <= [$box yMin] + $halo} {
+    set y0 [expr {[$box yMin] - $halo}]
+  } elseif {[$pin_box xMax] >= [$box xMax] - $halo} {
+    set x1 [expr {[$box xMax] + $halo}]
   } else {
-    set x0 [expr {$x0 - $halo}]
+    set x0 [expr {[$box xMin] - $halo}]
   }
   lappend keepouts [list $x0 $y0 $x1 $y1]
 }
