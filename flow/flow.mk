@@ -166,7 +166,7 @@ chan-early:
 chan-ci: chan-place chan-check chan-early
 
 chan-signoff:
-	signoff run signoff/hist_chan.toml --out build/signoff/hist_chan_full
+	$(SIGNOFF) run signoff/hist_chan.toml -j $(CORES) --out build/signoff/hist_chan_full
 
 chan-clean:
 	rm -rf $(CHAN_BUILD)/results $(CHAN_BUILD)/logs $(CHAN_BUILD)/reports $(CHAN_BUILD)/objects

@@ -140,7 +140,7 @@ top-ci: top-synth
 	$(SIGNOFF) run signoff/hist_top.toml --early $(TOP_BUILD)/results/1_2_yosys.v --out $(TOP_BUILD)/early_synth
 
 top-signoff:
-	$(SIGNOFF) run signoff/hist_top.toml --out build/signoff/hist_top_full
+	$(SIGNOFF) run signoff/hist_top.toml -j $(CORES) --out build/signoff/hist_top_full
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_BUILD)/views
