@@ -33,6 +33,46 @@ foreach pin [hold_endpoints $port_margin -from [all_inputs -no_clocks]] {
 }
 patch_hold $port_margin $port_loads
 
+# ---------------------------------------------------------------------------
+# Reset synchronizer inputs
+# ---------------------------------------------------------------------------
+# Shift mode times each reset port into the first stage of its synchronizer
+# as data, which the functional constraints here leave untimed, and flat
+# timing read hold -0.027 ns on those paths where the top read it met. Each
+# flop input that a reset port reaches through buffers and inverters gets a
+# delay cell at its pin.
+set first_stages {}
+foreach port [get_ports rst*] {
+  set nets [list [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]]
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend first_stages [sta::find_pin [$iterm getName]]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+foreach pin $first_stages {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+    -buffer_name eco_reset_hold -net_name eco_reset_hold_net
+}
+puts "ECO: [llength $first_stages] reset synchronizer inputs given a delay cell"
+
 # Delay cells that repair put on SRAM inputs are moved beside those pins.
 source [file join [file dirname [info script]] ../flow/common/sram_drivers.tcl]
 
