@@ -626,7 +626,9 @@ The spine is 360 um high, a height set by the point FIFO. The macro
 its pin edge for the read register take 270 um. The remaining 90 um of rows
 carry the record path and the AXI4-Lite slave past the macro to the east
 ports. Both spine SRAMs lie against the south edge of the spine, placed MX so
-that their pins face north, with a halo on the pin side only. The calibration
+that their pins face north, with a 10 um halo on the pin side and 5 um on
+the other sides, where abutting cells break the well and Metal1 spacing
+rules against the SRAM's edge. The calibration
 table is at the west end beside the mapper and the point FIFO at the east end
 beside the stream output, each about 60 um from the die edge to leave room
 for the port registers. The die centre holds the photon fan-out registers,

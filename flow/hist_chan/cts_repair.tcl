@@ -67,6 +67,52 @@ puts "Clock: $moved flops moved from branch nets to leaf nets"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Branch buffers over the leaves
+# ---------------------------------------------------------------------------
+# The tree builder put several buffers of the level above the leaves beside
+# the inner even SRAM, up to 370 um from the leaves they drive in the even
+# bank channel. Each such buffer then drove about 2 mm of resistive wire:
+# routed, its far leaves saw a 0.41 ns transition and clocked the bank's
+# flops 0.32 ns after the earliest flops, against a spread of 0.30 ns. A
+# buffer that drives only leaf buffers is moved onto their centroid when that
+# lies over 60 um away, so that one wire runs to it and short ones fan out.
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set only_leaves 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      set only_leaves 0
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$only_leaves || $count == 0} {
+    continue
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > 60 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $x $y
+    incr centred
+  }
+}
+puts "Clock: $centred branch buffers moved onto their leaves"
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins against the flops
 # ---------------------------------------------------------------------------
 # Placement estimates put the SRAM clock pins about 0.1 ns ahead of the
