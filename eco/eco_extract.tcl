@@ -8,7 +8,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
+# Routing before the ECO, against which the ECO's routing is checked
+file mkdir $::env(ECO_RESULTS)
+write_def $::env(ECO_RESULTS)/6_1_eco_before.def
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-file mkdir $::env(ECO_RESULTS)
 write_spef $::env(ECO_RESULTS)/6_1_eco_before.spef

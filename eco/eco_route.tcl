@@ -36,6 +36,39 @@ if {![design_is_routed]} {
 }
 
 # ---------------------------------------------------------------------------
+# Nets left in pieces
+# ---------------------------------------------------------------------------
+# The router reroutes neighbours of the ECO's cells too, and on the top it
+# left the root clock net in two pieces without a report; sign-off's LVS
+# found the open. Every net that the routing leaves in more pieces than the
+# flow's routing did is routed again, and the ECO stops if one remains.
+set split_script [file join [file dirname [info script]] split_nets.py]
+set split_file   $eco_results/6_1_eco_split.txt
+for {set round 1} {1} {incr round} {
+  write_def $eco_results/6_1_eco_routed.def
+  exec python3 $split_script $eco_results/6_1_eco_before.def $eco_results/6_1_eco_routed.def $split_file
+  set channel [open $split_file]
+  set split_names [split [string trim [read $channel]] "\n"]
+  close $channel
+  puts "ECO: [llength $split_names] nets in more pieces than before, round $round"
+  if {[llength $split_names] == 0} {
+    break
+  }
+  if {$round > 3} {
+    error "ECO: nets still in pieces: $split_names"
+  }
+  foreach name $split_names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: split net $name not found"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route {*}$route_args
+}
+check_antennas
+
+# ---------------------------------------------------------------------------
 # Fill and result
 # ---------------------------------------------------------------------------
 filler_placement $::env(FILL_CELLS)
