@@ -9,7 +9,7 @@ SCAN_TOP_ODB ?= build/hist_top/results/6_final.odb
 SCAN_ARGS    ?=
 SCAN_WORK    := build/own_checks/scan_shift
 
-.PHONY: reset-xsim scan-shift scan-shift-top
+.PHONY: reset-xsim scan-shift scan-shift-top split-nets-cases
 
 # Four-state reset simulation of the RTL (Icarus)
 reset-xsim:
@@ -25,3 +25,15 @@ scan-shift:
 scan-shift-top: scan-shift
 	$(PYTHON) scripts/scan_shift.py --odb $(SCAN_TOP_ODB) --netlist $(SCAN_WORK)/$(basename $(notdir $(SCAN_ODB))).v \
 	  --top hist_top --chains 0,1,2,3,4,5,6,7,8,9 --work $(SCAN_WORK)_top $(SCAN_ARGS)
+
+# The ECO's split net finder on a net that lost one Metal4 segment, on the
+# same routing twice, and on a file without nets
+SPLIT_WORK := build/own_checks/split_nets
+
+split-nets-cases:
+	mkdir -p $(SPLIT_WORK)
+	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference.def tests/cases/split_net_broken.def $(SPLIT_WORK)/broken.txt
+	grep -qx clk_root $(SPLIT_WORK)/broken.txt
+	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference.def tests/cases/split_net_reference.def $(SPLIT_WORK)/same.txt
+	test ! -s $(SPLIT_WORK)/same.txt
+	! $(PYTHON) eco/split_nets.py tests/cases/split_net_reference.def tests/cases/hist_chan_setup_miss.sdc $(SPLIT_WORK)/none.txt
