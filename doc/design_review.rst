@@ -105,9 +105,10 @@ open items (``signoff/pending``) with its figure.
      - SRAM clock pins are balanced with the flops, and hold at the SRAM
        inputs is fixed with delay cells (section 9). Skew is shared as
        0.25, 0.30 and 0.15 ns (section 12.2).
-     - Partition sign-off hold +0.038 ns at the fast corner, top hold met.
-       Flat clock report: skew 0.499 ns over all sinks, SRAMs within the
-       flops' spread. Hold buffers 1.45% (partition) and 2.80% (top) of cell
+     - Partition sign-off hold +0.051 ns and top hold +0.087 ns at the fast
+       corner, flat hold +0.049 ns. Flat clock report: skew 0.520 ns over
+       all sinks and 0.263 ns inside each partition, SRAMs within the
+       flops' spread. Hold buffers 1.07% (partition) and 3.00% (top) of cell
        area.
    * - DR-7
      - medium
@@ -135,8 +136,9 @@ open items (``signoff/pending``) with its figure.
        100 um apart.
      - Trunk and branches on Metal5 with a non-default rule and large
        buffers, and a budget per segment (section 12).
-     - Flat clock report: insertion 2.546 ns at the slow corner, each
-       partition pin reached in under 1 ns, 1.33 ns inside the partition.
+     - Flat clock report: insertion 2.550 ns at the slow corner, each
+       partition pin reached in under 1 ns, 1.33 ns mean inside the
+       partition.
    * - DR-10
      - medium
      - A bin saturates at 64 photons. Three saturated bins through symmetric
@@ -162,9 +164,10 @@ open items (``signoff/pending``) with its figure.
        400 um from placeable rows, about 69 fF against a 64 fF limit.
      - A 360 um spine, the FIFO at the east end with a halo on its pin side
        only and a 40 um placeable strip at its pins (section 10.3).
-     - Top placement. Sign-off capacitance: ``u_point_fifo`` ``B_DOUT[21]``
-       at 69.58 fF against 64 fF, open, because its read register is not in
-       the strip at the pin edge.
+     - Top placement and the top's ECO, which buffers every SRAM output
+       net over 45 fF at its pin. Sign-off capacitance: no spine SRAM pin
+       over 64 fF (``u_point_fifo`` ``B_DOUT[21]`` read 69.58 fF before the
+       ECO).
    * - R2-1
      - medium
      - ``m_axis_tlast`` had no defined meaning, and the FIFO word had no bit

@@ -155,15 +155,15 @@ lengths are given with the views.
 8. State of the views
 =====================
 
-``make handoff`` collects the views that exist into ``build/handoff``. Both
-levels are routed to GDS. The partition's LEF and Liberty are written one
-corner per session from its routed database, and the netlists and SPEF of
-both levels come from the sign-off extraction. The top's own LEF and
-Liberty are not written yet.
+``make handoff`` collects the views into ``build/handoff``. Both levels are
+routed to GDS and repaired by a scripted ECO. The LEF and Liberty of each
+level are written one corner per session from its routed database, and the
+netlists and SPEF of both levels come from the sign-off extraction.
 
-The design is not signed off. The top misses setup by 0.099 ns on two paths
-from ``m_axis_tready`` and four slew or load limits at its SRAM read nets,
-and the open items are listed with their figures in ``signoff/pending``.
-Measured figures stand in the README and in the run records, each with the
-run that produced it. The clock targets are met in the
-flat clock report (insertion 2.546 ns, skew 0.499 ns at the slow corner).
+The design is not signed off. The partition's whole sign-off passes. The
+top's passes every check but one: its mutant draw catches 25 of 30 against
+26, and the five survivors change nothing that the ports show (listed with
+their causes in ``signoff/pending``). Measured figures stand in the README
+and in the run records, each with the run that produced it. The clock
+targets are met in the flat clock report (insertion 2.550 ns, skew 0.520 ns
+at the slow corner, 0.263 ns inside each partition).

@@ -29,3 +29,8 @@ hist_top_route_ports,top,route,0.15,0.00,0.04,0,0,267702,105 port buffers sg13g2
 hist_chan_eco_final,partition,signoff,0.230,0.00,0.038,0,0,271770,ECO with drain bus buffers; setup and hold met at all corners; B_DOUT[5] 65.13 fF over 64; budget spread 0.303 ns slow
 hist_chan_signoff_pass1,partition,signoff,0.230,0.00,0.038,0,0,271770,whole sign-off after the ECO; 26 checks pass; one SRAM output at 65.13 fF and the mutant bar fail
 hist_top_signoff_pass1,top,signoff,-0.099,-0.111,0.033,0,369,267702,whole sign-off; 25 checks pass; setup at m_axis_tready; 4 slew and load pins; DRC at the spine SRAM edges; levels
+hist_chan_signoff_sramout,partition,signoff,0.203,0.00,0.042,0,0,272104,ten bench runs; 24 SRAM outputs buffered at the pin; SIGNOFF PASS; clock spread 0.319 ns
+hist_top_signoff_eco,top,signoff,0.177,0.00,0.047,0,0,267878,5 um side halo on spine SRAMs; top ECO; DRC clean; flat hold -0.027 ns on reset ports in shift
+hist_chan_signoff_branches,partition,signoff,0.333,0.00,0.051,0,0,271030,nine branch buffers moved onto their leaves; clock spread 0.263 ns; SIGNOFF PASS
+hist_top_signoff_splitroot,top,signoff,0.236,0.00,0.087,0,1,268410,reset synchronizer delay cells; ECO router left clknet_0_clk in two pieces; LVS open
+hist_top_signoff_final,top,signoff,0.234,0.00,0.087,0,0,268413,split nets routed again; SIGNOFF OPEN on the mutant bar only; flat hold +0.049 ns

@@ -12,13 +12,16 @@ built in IHP SG13G2 for 115 MHz (8.70 ns) at the slow corner, with 18 SRAMs.
 
 ![Routed top level: four partitions around the spine](runs/hist_top_layout.png)
 
-The design is **not signed off**. The open items are listed in
-`signoff/pending` and in the table below.
+The design is **not signed off**. The partition's whole sign-off ends
+SIGNOFF PASS; the top's ends SIGNOFF OPEN, with only its mutant bar open
+(25 of 30 caught, 26 needed). The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 The RTL is frozen at commit d218f08 (`runs/rtl_freeze.rst`). Each figure
-below names the run that produced it; the run records are in `runs/`.
+below names the run that produced it; the runs are recorded in
+`runs/signoff_second_pass.rst`. `make signoff` on a clean clone rebuilt
+both levels and gave the same figures.
 Figures of the top rest on the partition's abstract views, and the flat
 figures on both levels' extracted netlists.
 
@@ -26,24 +29,27 @@ figures on both levels' extracted netlists.
 |---|---|---|---|
 | Sustained throughput | 4 photons per cycle | 4.000 | sign-off bench, run `workload` |
 | Column close to last record | at most 550 cycles | 542 | sign-off bench, run `workload` |
-| Partition setup, slow corner | slack at least 0 | +0.230 ns | partition sign-off (`runs/signoff.csv`) |
-| Partition hold, fast corner | slack at least 0 | +0.038 ns | partition sign-off |
+| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | `make chan-signoff` |
+| Partition setup, slow corner | slack at least 0 | +0.333 ns | partition sign-off (`runs/signoff.csv`) |
+| Partition hold, fast corner | slack at least 0 | +0.051 ns | partition sign-off |
 | Partition DRC, LVS, antennas | clean | clean | partition sign-off |
-| Partition static IR drop | at most 2.0% | 0.18% | partition sign-off |
-| Top setup, slow corner | slack at least 0 | -0.099 ns, 2 endpoints (open) | top sign-off (`runs/hist_top_backend.rst`) |
-| Top hold, fast corner | slack at least 0 | +0.035 ns | top sign-off |
-| Top static IR drop | at most 1.0% | 0.09% | top sign-off |
-| Top DRC and LVS | clean | 369 DRC markers at the spine SRAM edges (open), LVS clean | top sign-off (`runs/signoff_first_pass.rst`) |
-| Flat setup, slow corner | slack at least 0 | +0.158 ns | `make flat-timing` |
-| Flat hold, fast corner | slack at least 0 | -0.035 ns on port paths (open) | `make flat-timing` |
-| Flat insertion, clk to every sink | at most 5.1 ns | 2.546 ns | `make clock-report` |
-| Flat skew, all core sinks | at most 0.7 ns | 0.499 ns | `make clock-report` |
-| Partition insertion from its pin | at most 2.4 ns | 1.326 ns | partition sign-off |
-| Hold buffers | under 10% of cell area | 1.45% partition, 2.80% top | `make hold-area` |
-| Idle standard-cell power | at most 15% of full load | 7.83% (7.54 of 96.26 mW) | `make idle-power` |
+| Partition static IR drop | at most 2.0% | 0.11% | partition sign-off |
+| Top sign-off | SIGNOFF PASS | OPEN, 29 checks pass, mutants open | `make top-signoff` |
+| Top setup, slow corner | slack at least 0 | +0.234 ns | top sign-off |
+| Top hold, fast corner | slack at least 0 | +0.087 ns | top sign-off |
+| Top DRC, LVS, antennas | clean | clean | top sign-off |
+| Top static IR drop | at most 1.0% | 0.06% | top sign-off |
+| Flat setup, slow corner | slack at least 0 | +0.338 ns | `make flat-timing` |
+| Flat hold, fast corner | slack at least 0 | +0.049 ns | `make flat-timing` |
+| Flat insertion, clk to every sink | at most 5.1 ns | 2.550 ns | `make clock-report` |
+| Flat skew, all core sinks | at most 0.7 ns | 0.520 ns | `make clock-report` |
+| Partition insertion from its pin | at most 2.4 ns | 1.518 ns | `make clock-report` |
+| Partition skew | at most 0.30 ns | 0.263 ns | `make clock-report` |
+| Hold buffers | under 10% of cell area | 1.07% partition, 3.00% top | `make hold-area` |
+| Idle standard-cell power | at most 15% of full load | 7.74% (7.53 of 97.19 mW) | `make idle-power` |
 | Scan shift, ten chains at 25 MHz | every chain | all ten pass | `make scan-shift-top` |
-| Slew and load limits | none over | 1 pin partition, 4 top (open) | sign-off `electrical` |
-| Mutants caught, all draw | 26 of 30 | 25 top, 20 partition (open) | sign-off `mutants` |
+| Slew and load limits | none over | none over, both levels | sign-off `electrical` |
+| Mutants caught, all draw | 26 of 30 | 26 partition, 25 top (open) | sign-off `mutants` |
 
 ## Use
 
@@ -52,17 +58,22 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the reference model's tests, the partition flow through placement
-with its place and floorplan checks, and the early sign-off of both levels.
+checks, the reference model's tests, the four-state reset simulation, the
+bad-input cases of the ECO's split net finder, the partition flow through
+placement with its place and floorplan checks and scan shift, and the early
+sign-off of both levels.
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make bench` | testbench on the RTL, both levels |
 | `make model` | Murphi model checks (needs `rumur`, outside CI) |
-| `make chan-place`, `make chan-backend` | partition flow through placement, then to GDS and views |
-| `make top-place`, `make top-backend` | top flow through placement, then to GDS |
+| `make chan-place`, `make chan-backend` | partition flow through placement, then to GDS, ECO and views |
+| `make top-place`, `make top-backend` | top flow through placement, then to GDS and ECO |
+| `make chan-eco`, `make top-eco` | the scripted ECO on a level's routed database |
 | `make chan-signoff`, `make top-signoff` | whole sign-off of a level |
+| `make signoff` | both levels from a clean checkout to GDS, ECOs included, then sign-off and the checks below (about 90 minutes) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff` |
 | `make flat-timing`, `make clock-report`, `make hold-area`, `make idle-power` | the project's own checks of the targets that sign-off does not measure |
 | `make reset-xsim`, `make scan-shift-top` | four-state reset simulation, scan shift through all ten chains |
 
