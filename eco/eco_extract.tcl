@@ -11,6 +11,8 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 # Routing before the ECO, against which the ECO's routing is checked
 file mkdir $::env(ECO_RESULTS)
 write_def $::env(ECO_RESULTS)/6_1_eco_before.def
+source [file join [file dirname [info script]] pin_boxes.tcl]
+write_pin_boxes $::env(ECO_RESULTS)/6_1_eco_before.pins
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -42,11 +42,13 @@ if {![design_is_routed]} {
 # left the root clock net in two pieces without a report; sign-off's LVS
 # found the open. Every net that the routing leaves in more pieces than the
 # flow's routing did is routed again, and the ECO stops if one remains.
+source [file join [file dirname [info script]] pin_boxes.tcl]
 set split_script [file join [file dirname [info script]] split_nets.py]
 set split_file   $eco_results/6_1_eco_split.txt
 for {set round 1} {1} {incr round} {
   write_def $eco_results/6_1_eco_routed.def
-  exec python3 $split_script $eco_results/6_1_eco_before.def $eco_results/6_1_eco_routed.def $split_file
+  write_pin_boxes $eco_results/6_1_eco_routed.pins
+  exec python3 $split_script $eco_results/6_1_eco_before $eco_results/6_1_eco_routed $split_file
   set channel [open $split_file]
   set split_names [split [string trim [read $channel]] "\n"]
   close $channel

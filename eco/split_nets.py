@@ -2,9 +2,11 @@
 # split_nets.py : routed nets whose wiring falls apart
 # ===========================================================================
 """Lists the nets whose wires, vias and patches form more connected pieces
-in a routed DEF than in a reference DEF of the same design. Pin shapes are
-not read, so pieces that meet only inside a pin count apart; comparing with
-the reference leaves out the nets that were routed so before."""
+in a routed DEF than in a reference DEF of the same design. Each DEF comes
+with a file of pin boxes (net, then the box of each of its instance pins),
+and Metal1 shapes that touch one pin box count as joined through that pin.
+Comparing with the reference leaves out nets whose pieces meet in ways the
+boxes do not show, such as inside a macro pin on a higher layer."""
 import re
 import sys
 
@@ -51,7 +53,7 @@ def touches(box, other):
     return box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]
 
 
-def net_pieces(statements, via_map):
+def net_pieces(statements, via_map, pins):
     """Number of connected pieces among the wires, vias and patches of a net."""
     shapes = []
     vias = []
@@ -97,11 +99,27 @@ def net_pieces(statements, via_map):
         for second in range(first + 1, len(shapes)):
             if shapes[first][0] == shapes[second][0] and touches(shapes[first][1], shapes[second][1]):
                 pieces.join(first, second)
+    for pin in pins:
+        inside = [index for index, (layer, box) in enumerate(shapes) if layer == "Metal1" and touches(box, pin)]
+        for index in inside[1:]:
+            pieces.join(inside[0], index)
     return pieces.count() if shapes else 0
 
 
-def split_counts(path):
-    """Pieces of every routed net of a DEF that has more than one."""
+def read_pins(path):
+    """Pin boxes by net name, with the DEF's escapes taken out."""
+    pins = {}
+    with open(path) as lines:
+        for line in lines:
+            name, box = line.rstrip("\n").split("\t")
+            pins.setdefault(name.replace("\\", ""), []).append(tuple(int(value) for value in box.split()))
+    return pins
+
+
+def split_counts(stem):
+    """Pieces of every routed net of STEM.def, joined through STEM.pins."""
+    path = f"{stem}.def"
+    pins = read_pins(f"{stem}.pins")
     text = open(path).read()
     if "\nNETS " not in text:
         sys.exit(f"split_nets: no NETS section in {path}")
@@ -120,13 +138,14 @@ def split_counts(path):
             continue
         routing = block.split("+ ROUTED", 1)[1]
         routing = re.split(r"\n\s*\+ (?!ROUTED)", routing)[0]
-        counts[header.group(1)] = net_pieces(re.split(r"\bNEW\b", routing), via_map)
+        name = header.group(1)
+        counts[name] = net_pieces(re.split(r"\bNEW\b", routing), via_map, pins.get(name.replace("\\", ""), []))
     return counts
 
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit("usage: split_nets.py REFERENCE.def ROUTED.def OUT.txt")
+        sys.exit("usage: split_nets.py REFERENCE ROUTED OUT.txt (each of REFERENCE and ROUTED names a .def and a .pins file)")
     before = split_counts(sys.argv[1])
     after = split_counts(sys.argv[2])
     split = sorted(name for name, count in after.items() if count > max(1, before.get(name, 1)))

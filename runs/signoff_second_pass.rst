@@ -198,10 +198,15 @@ load (7.53 of 97.19 mW), and all ten scan chains shifted at 25 MHz
   ports show, and the bench may not look inside the design. A run with
   ``patience = 4`` left the same five survivors undecided.
 * The top's own flops are clocked about 0.3 ns after the partitions' flops
-  at the slow corner (means of 2.44 and 2.10 to 2.15 ns). The top balances
-  its branches to the partition budget from placement estimates, and the
-  routed tree came out later. The flat skew of 0.520 ns is within 0.7 ns,
-  and flat timing passes, so the balance was left as it is.
+  at the slow corner (means of 2.44 and 2.10 to 2.15 ns), where the
+  specification, section 12.2, builds them to the same arrival. The top
+  balances its branches to the partition budget from placement estimates:
+  there the partition pins arrived at 0.94 to 0.97 ns and the datapath
+  flops at 2.25 ns, against 2.29 ns for the partition flops. Extracted, the
+  pins arrive about 0.18 ns earlier and the top's branches, with their
+  delay cells, about 0.2 ns later. The flat skew of 0.520 ns is within
+  0.7 ns and flat timing passes, so the balance was left as it is; a
+  balance from extracted arrivals would need another pass of the top.
 * The top's closest electrical margin is the load of
   ``u_cal_table/place4776/X``, 292.5 fF against 300 fF at the slow corner.
 * The locked limits plan 32,000 partition cells and 28,000 top cells, twice

@@ -27,13 +27,15 @@ scan-shift-top: scan-shift
 	  --top hist_top --chains 0,1,2,3,4,5,6,7,8,9 --work $(SCAN_WORK)_top $(SCAN_ARGS)
 
 # The ECO's split net finder on a net that lost one Metal4 segment, on the
-# same routing twice, and on a file without nets
+# same routing twice, on two pieces that meet in a pin, and on missing files
 SPLIT_WORK := build/own_checks/split_nets
 
 split-nets-cases:
 	mkdir -p $(SPLIT_WORK)
-	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference.def tests/cases/split_net_broken.def $(SPLIT_WORK)/broken.txt
+	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/split_net_broken $(SPLIT_WORK)/broken.txt
 	grep -qx clk_root $(SPLIT_WORK)/broken.txt
-	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference.def tests/cases/split_net_reference.def $(SPLIT_WORK)/same.txt
+	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/split_net_reference $(SPLIT_WORK)/same.txt
 	test ! -s $(SPLIT_WORK)/same.txt
-	! $(PYTHON) eco/split_nets.py tests/cases/split_net_reference.def tests/cases/hist_chan_setup_miss.sdc $(SPLIT_WORK)/none.txt
+	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/split_net_pinjoin $(SPLIT_WORK)/pinjoin.txt
+	test ! -s $(SPLIT_WORK)/pinjoin.txt
+	! $(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/missing $(SPLIT_WORK)/none.txt
