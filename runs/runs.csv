@@ -34,3 +34,4 @@ hist_top_signoff_eco,top,signoff,0.177,0.00,0.047,0,0,267878,5 um side halo on s
 hist_chan_signoff_branches,partition,signoff,0.333,0.00,0.051,0,0,271030,nine branch buffers moved onto their leaves; clock spread 0.263 ns; SIGNOFF PASS
 hist_top_signoff_splitroot,top,signoff,0.236,0.00,0.087,0,1,268410,reset synchronizer delay cells; ECO router left clknet_0_clk in two pieces; LVS open
 hist_top_signoff_final,top,signoff,0.234,0.00,0.087,0,0,268413,split nets routed again; SIGNOFF OPEN on the mutant bar only; flat hold +0.049 ns
+hist_release_rebuild,top,signoff,0.234,0.00,0.087,0,0,268413,make signoff on a clean clone; both DEFs equal to the working build; partition PASS and top OPEN on mutants

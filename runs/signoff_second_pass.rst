@@ -133,7 +133,10 @@ restored it on Metal4 and Metal5. ``eco/split_nets.py`` now compares the
 ECO's routing with the routing before it, and ``eco/eco_route.tcl`` routes
 every net that falls into more pieces again, up to three rounds, or stops.
 In the final top it found this one net in the first round and none in the
-second.
+second. Pin shapes are read as the boxes of the instance pins, and Metal1
+shapes in one box count as joined: without them, the third clean rebuild
+(section 3.2) stopped on two partition nets whose pieces meet inside flop
+pins.
 
 3.2 Rebuild from a clean checkout
 ---------------------------------
@@ -155,6 +158,23 @@ status 0: the partition at SIGNOFF PASS, the top at SIGNOFF OPEN on its
 mutant bar alone, every figure of both sign-off reports equal to the
 working build's, and flat timing, the clock report, hold-buffer area, idle
 power, the reset simulation and scan shift passing with the same figures.
+
+The third run started on a clean clone of the commit that records this
+pass, and was left alone. Its partition ECO stopped after the fourth round
+of the split net step, on ``clknet_leaf_59_clk_regs`` and
+``drain_bins_odd[22]``, whose pieces meet inside flop pins. With the pin
+boxes added, the finder lists neither; the clone was brought to that commit
+and the rebuild resumed at the partition ECO (``make chan-eco chan-views``,
+then ``make top-place top-backend``). The split net step listed no net in
+the partition and ``clknet_0_clk`` in the top's first round, as in the
+working build. The routed DEFs of both levels, the partition's views and
+its clock budget file came out byte for byte equal to the working build's;
+the GDS files differ only inside their library and structure header records,
+which hold dates. Both levels' sign-off was then run in the clone
+(``make -k chan-signoff top-signoff``): the partition at SIGNOFF PASS, the
+top at SIGNOFF OPEN on its mutant bar alone, with the same figures. The
+project's own checks were not run again in this clone; their inputs are
+the same layouts.
 
 4. Results
 ==========

@@ -20,8 +20,8 @@ SIGNOFF PASS; the top's ends SIGNOFF OPEN, with only its mutant bar open
 
 The RTL is frozen at commit d218f08 (`runs/rtl_freeze.rst`). Each figure
 below names the run that produced it; the runs are recorded in
-`runs/signoff_second_pass.rst`. `make signoff` on a clean clone rebuilt
-both levels and gave the same figures.
+`runs/signoff_second_pass.rst`. `make signoff` on clean clones rebuilt
+both levels with the same figures and layouts (its section 3.2 says how).
 Figures of the top rest on the partition's abstract views, and the flat
 figures on both levels' extracted netlists.
 
