@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline: about 3:2 at 52% standard-cell utilization of the core outside
+# the SRAMs and their halos, from the frozen RTL (1,294.08 um by 865.62 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1121000

@@ -88,3 +88,9 @@ min = 4.0
 [[goal]]
 figure = "bench_close_latency_cycles"
 max = 550
+
+# Outline: four partition outlines 2 x 2 with plain channels of at most
+# 40 um, a spine of about 360 um and a 10 um margin at the die edge
+[[goal]]
+figure = "die_area_um2"
+max = 5591000

@@ -27,6 +27,9 @@ figures on both levels' extracted netlists.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Partition cells, synthesized | planned about 16,000, ceiling 32,000 | 16,063 | partition sign-off, `synth_cells` |
+| Top cells of its own, synthesized | planned about 14,000, ceiling 28,000 | 11,643 | top sign-off, `synth_cells` |
+| Whole design, synthesized | planned about 78,000 | 75,917 (4 x 16,067 + 11,649) | `runs/filter_taps.rst` |
 | Sustained throughput | 4 photons per cycle | 4.000 | sign-off bench, run `workload` |
 | Column close to last record | at most 550 cycles | 542 | sign-off bench, run `workload` |
 | Partition sign-off | SIGNOFF PASS | PASS, 28 checks | `make chan-signoff` |
