@@ -62,30 +62,45 @@ idle-power:
 signoff:
 	$(MAKE) --no-print-directory chan-place chan-backend
 	$(MAKE) --no-print-directory top-place top-backend
-	$(MAKE) --no-print-directory -k chan-signoff top-signoff reset-xsim scan-shift-top \
+	$(MAKE) --no-print-directory -k chan-signoff top-signoff handoff reset-xsim scan-shift-top \
 	  flat-timing clock-report hold-area idle-power
 
 # ---------------------------------------------------------------------------
 # Hand-off views for chip integration
 # ---------------------------------------------------------------------------
 
-HANDOFF := build/handoff
+HANDOFF      := build/handoff
+HANDOFF_TOP  := build/signoff/hist_top_full
+HANDOFF_CHAN := build/signoff/hist_chan_full
+SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TOP_LEF      := build/hist_top/handoff_views/hist_top.lef
 
-# GDS, netlist and SPEF of each level from its routed database and sign-off
-# extraction, each level's abstract LEF and Liberty by corner, and the SDC
-# of each level and mode.
-handoff: top-abstract
-	mkdir -p $(HANDOFF)/hist_chan $(HANDOFF)/hist_top
-	cp build/hist_chan/results/6_final.gds $(HANDOFF)/hist_chan/hist_chan.gds
-	cp build/signoff/hist_chan_full/layout/final.v $(HANDOFF)/hist_chan/hist_chan.v
-	cp build/signoff/hist_chan_full/parasitics/*.spef $(HANDOFF)/hist_chan/
-	cp build/hist_chan/views/hist_chan.lef build/hist_chan/views/hist_chan_*.lib $(HANDOFF)/hist_chan/
-	cp constraints/hist_chan.sdc constraints/hist_chan_shift.sdc constraints/hist_chan_budget.tcl $(HANDOFF)/hist_chan/
-	cp build/hist_top/results/6_final.gds $(HANDOFF)/hist_top/hist_top.gds
-	cp build/signoff/hist_top_full/layout/final.v $(HANDOFF)/hist_top/hist_top.v
-	cp build/signoff/hist_top_full/parasitics/*.spef $(HANDOFF)/hist_top/
-	cp build/hist_top/handoff_views/hist_top.lef build/hist_top/handoff_views/hist_top_*.lib $(HANDOFF)/hist_top/
-	cp constraints/hist_top.sdc constraints/hist_top_shift.sdc $(HANDOFF)/hist_top/
+# The top's abstract is written again only when its routed database is newer.
+$(TOP_LEF): build/hist_top/results/6_final.odb
+	$(MAKE) --no-print-directory top-abstract
+
+# GDS from each level's routed database, netlist and SPEF by corner from its
+# sign-off extraction, abstract LEF and Liberty by corner, and the SDC of
+# each mode. The folder is emptied first, so a view that a level lacks
+# fails the manifest and is never left over from an earlier build.
+# $(1) level, $(2) its sign-off run, $(3) its routed results, $(4) its views
+define copy_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	for corner in $(SPEF_CORNERS); do \
+	  cp $(2)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+	done
+	cp $(4)/$(1).lef $(4)/$(1)_slow.lib $(4)/$(1)_typ.lib $(4)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	cp constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+endef
+
+handoff: $(TOP_LEF)
+	rm -rf $(HANDOFF)
+	$(call copy_level,hist_chan,$(HANDOFF_CHAN),build/hist_chan/results,build/hist_chan/views)
+	cp constraints/hist_chan_budget.tcl $(HANDOFF)/hist_chan/
+	$(call copy_level,hist_top,$(HANDOFF_TOP),build/hist_top/results,build/hist_top/handoff_views)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT))
 
 clean:
 	rm -rf build/*

@@ -17,7 +17,7 @@ TOP = "hist_top"
 BLOCK = "hist_chan"
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
-SPEF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+SPEF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 TIMEOUT_S = 900
 
 
@@ -26,14 +26,15 @@ class FlatError(Exception):
 
 
 def add_design_arguments(parser):
-    parser.add_argument("--scope", choices=("flat", "partition"), default="flat",
-                        help="both levels from the top's clock port, or the partition alone")
-    parser.add_argument("--top-run", type=Path, default=Path("build/signoff/hist_top_full"),
-                        help="sign-off run of the top: layout/final.v and parasitics/CORNER.spef")
-    parser.add_argument("--chan-run", type=Path, default=Path("build/signoff/hist_chan_full"),
-                        help="sign-off run of the partition")
+    parser.add_argument("--scope", choices=("flat", "partition", "top"), default="flat",
+                        help="both levels from the top's clock port, the partition alone, "
+                             "or the top alone on the partition's abstract")
+    parser.add_argument("--top-views", type=Path, default=Path("build/handoff/hist_top"),
+                        help="hand-off views of the top: hist_top.v, hist_top_CORNER.spef, hist_top[_shift].sdc")
+    parser.add_argument("--chan-views", type=Path, default=Path("build/handoff/hist_chan"),
+                        help="hand-off views of the partition, named alike")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
-                        help="constraints of a mode, instead of constraints/<top>[_shift].sdc")
+                        help="constraints of a mode, instead of the top level's hand-off SDC")
     parser.add_argument("--work", type=Path, default=Path("build/reports/flat_timing"))
     parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
 
@@ -205,14 +206,19 @@ def stitch(top_path, block_path, block_cell, stitched):
     return merged_count
 
 
+def level_views(module, folder, corner):
+    return (module, folder / f"{module}.v", folder / f"{module}_{SPEF_CORNERS[corner]}.spef")
+
+
 def session_levels(args, corner, work):
     """Module, netlist and parasitics of each level at one corner, the top first."""
-    chan = (BLOCK, args.chan_run / "layout/final.v", args.chan_run / f"parasitics/{SPEF_CORNERS[corner]}.spef")
+    chan = level_views(BLOCK, args.chan_views, corner)
     if args.scope == "partition":
         levels = [chan]
+    elif args.scope == "top":
+        levels = [level_views(TOP, args.top_views, corner)]
     else:
-        levels = [(TOP, args.top_run / "layout/final.v", args.top_run / f"parasitics/{SPEF_CORNERS[corner]}.spef"),
-                  chan]
+        levels = [level_views(TOP, args.top_views, corner), chan]
     for module, netlist, spef in levels:
         for path in (netlist, spef):
             if not path.is_file():
@@ -228,8 +234,9 @@ def session_levels(args, corner, work):
 
 
 def session_plan(args, modes, corners):
-    top = TOP if args.scope == "flat" else BLOCK
-    constraints = {mode: f"constraints/{top}{'' if mode == 'func' else '_' + mode}.sdc" for mode in modes}
+    top = BLOCK if args.scope == "partition" else TOP
+    views = args.chan_views if args.scope == "partition" else args.top_views
+    constraints = {mode: str(views / f"{top}{'' if mode == 'func' else '_' + mode}.sdc") for mode in modes}
     for item in args.sdc:
         mode, _, path = item.partition("=")
         constraints[mode] = path
@@ -239,11 +246,12 @@ def session_plan(args, modes, corners):
             levels = session_levels(args, corner, args.work)
         except (FlatError, OSError, KeyError, ValueError) as error:
             levels = str(error)
-        plan.extend((mode, corner, levels, constraints[mode]) for mode in modes)
+        libraries = [str(args.chan_views / f"{BLOCK}_{corner}.lib")] if args.scope == "top" else []
+        plan.extend((mode, corner, levels, constraints[mode], libraries) for mode in modes)
     return top, plan
 
 
-def run_session(work, mode, corner, levels, sdc, sinks=False):
+def run_session(work, mode, corner, levels, sdc, libraries, sinks=False, hold_cells=False):
     """One sta session; returns its figures, or the reason why it failed."""
     if isinstance(levels, str):
         return None, levels
@@ -252,8 +260,12 @@ def run_session(work, mode, corner, levels, sdc, sinks=False):
     folder.mkdir(parents=True)
     environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_LEVELS=" ".join(levels),
                        FLAT_SDC=sdc, FLAT_REPORTS=str(folder))
+    if libraries:
+        environment["FLAT_BLOCK_LIBS"] = " ".join(libraries)
     if sinks:
         environment["FLAT_SINKS"] = str(folder / "sinks.tsv")
+    if hold_cells:
+        environment["FLAT_HOLD_CELLS"] = str(folder / "hold_cells.tsv")
     log = folder / "sta.log"
     try:
         with open(log, "w") as output:
@@ -275,14 +287,13 @@ def run_session(work, mode, corner, levels, sdc, sinks=False):
     return figures, None
 
 
-def run_sessions(args, modes, corners, sinks=False):
+def run_sessions(args, modes, corners, sinks=False, hold_cells=False):
     args.work.mkdir(parents=True, exist_ok=True)
     top, plan = session_plan(args, modes, corners)
     with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 3))) as pool:
-        futures = [pool.submit(run_session, args.work, mode, corner, levels, sdc, sinks)
-                   for mode, corner, levels, sdc in plan]
+        futures = [pool.submit(run_session, args.work, *entry, sinks, hold_cells) for entry in plan]
         results = [future.result() for future in futures]
-    return top, [(mode, corner) for mode, corner, _, _ in plan], results
+    return top, [(mode, corner) for mode, corner, *_ in plan], results
 
 
 def main():

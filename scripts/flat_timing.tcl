@@ -7,6 +7,31 @@ proc fail {message} {
   exit 1
 }
 
+# Whether a path's start or end is a port or a pin, and of which cell
+proc start_kind {pin} {
+  if {[$pin is_top_level_port]} {
+    return "port:[get_property $pin direction]"
+  }
+  return "pin:[get_property [get_cells -of_objects $pin] ref_name]:[get_property $pin lib_pin_name]"
+}
+
+# Clock pin of the register or SRAM that launches from a pin, by name, or
+# nothing for a port
+proc launch_pin {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set clock_pin CLK
+  if {[regexp {^(A|B)_DOUT} [get_property $pin lib_pin_name] -> port]} {
+    set clock_pin ${port}_CLK
+  }
+  if {[sta::find_pin $cell/$clock_pin] eq "NULL"} {
+    return ""
+  }
+  return $cell/$clock_pin
+}
+
 proc require {path} {
   if {![file isfile $path]} {
     fail "missing file $path"
@@ -26,12 +51,19 @@ file mkdir $reports
 # The flow's copy of the kit's cell Liberty is the one that implementation
 # and sign-off read. The SRAM Liberty of the fast corner is characterized at
 # -55 C, that of the cells at -40 C.
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 read_liberty [require $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty [require $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib]
+}
+
+# A level timed without its blocks' netlists reads their abstract views.
+if {[info exists ::env(FLAT_BLOCK_LIBS)]} {
+  foreach view $::env(FLAT_BLOCK_LIBS) {
+    read_liberty [require $view]
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -120,10 +152,78 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 \
   > $reports/hold_${mode}_$corner.rpt
 
+# Worst paths with the clock arrival at both ends, and the delay of the
+# hold cells on each. A pin's arrival query starts a new search, which frees
+# the paths found, so the launching clock pins are read afterwards.
+set hold_pattern {(^|/)(eco_)?(reset_)?hold[0-9_]*$}
+foreach side {min max} {
+  set rows {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    set hold_delay 0.0
+    set hold_count 0
+    set previous ""
+    set points [get_property $end points]
+    set start [get_property $end startpoint]
+    set launch [launch_pin $start]
+    if {$launch eq ""} {
+      set launch [get_property [lindex $points 0] arrival]
+    }
+    foreach point $points {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && ![$pin is_top_level_port] &&
+          [regexp $hold_pattern [get_full_name [get_cells -of_objects $pin]]] &&
+          [get_property $pin direction] eq "output"} {
+        set hold_delay [expr {$hold_delay + $arrival - $previous}]
+        incr hold_count
+      }
+      set previous $arrival
+    }
+    lappend rows [list [get_full_name $start] [get_full_name [get_property $end endpoint]] \
+      [get_property $end slack] $launch [sta::time_sta_ui [$end target_clk_delay]] $hold_count $hold_delay]
+  }
+  set table [open $reports/paths_${side}_${mode}_$corner.tsv w]
+  foreach row $rows {
+    lassign $row start finish slack launch capture hold_count hold_delay
+    if {![string is double $launch]} {
+      set launch [get_property [sta::find_pin $launch] arrival_${side}_rise]
+    }
+    puts $table [format "%s\t%s\t%.4f\t%.4f\t%.4f\t%d\t%.4f" $start $finish $slack $launch $capture \
+      $hold_count $hold_delay]
+  }
+  close $table
+}
+
 puts [format "FIGURE setup_slack_%s_%s_ns %.4f" $mode $corner $setup_slack]
 puts [format "FIGURE setup_tns_%s_%s_ns %.4f"   $mode $corner $setup_tns]
 puts [format "FIGURE hold_slack_%s_%s_ns %.4f"  $mode $corner $hold_slack]
 puts [format "FIGURE hold_tns_%s_%s_ns %.4f"    $mode $corner $hold_tns]
+
+# ---------------------------------------------------------------------------
+# Hold cells
+# ---------------------------------------------------------------------------
+# The worst hold path through each delay cell that hold repair inserted,
+# with its start and end, for sorting the cells by the class of path.
+if {[info exists ::env(FLAT_HOLD_CELLS)]} {
+  set table [open $::env(FLAT_HOLD_CELLS) w]
+  foreach cell [get_cells -quiet -hierarchical *hold*] {
+    set name [get_full_name $cell]
+    if {![regexp {(^|/)(eco_)?(reset_)?hold[0-9_]*$} $name]} {
+      continue
+    }
+    set ends [find_timing_paths -path_delay min -through [get_pins $name/X] -group_path_count 1]
+    if {[llength $ends] == 0} {
+      puts $table "hold\t$name\t[get_property $cell ref_name]\t-\t-\t-\t-\t-"
+      continue
+    }
+    set end [lindex $ends 0]
+    set start [get_property $end startpoint]
+    set finish [get_property $end endpoint]
+    puts $table [format "hold\t%s\t%s\t%s\t%s\t%s\t%s\t%.4f" $name [get_property $cell ref_name] \
+      [get_full_name $start] [start_kind $start] [get_full_name $finish] [start_kind $finish] [get_property $end slack]]
+  }
+  close $table
+}
 
 # ---------------------------------------------------------------------------
 # Clock sinks
@@ -150,6 +250,34 @@ if {[info exists ::env(FLAT_SINKS)]} {
     }
     puts $sinks [format "sink\t%s\t%s\t%s\t%.4f\t%.4f\t%.4f" [get_full_name $pin] $cell \
       [join [lsort [lmap clock $clocks {get_property $clock name}]] ,] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+  }
+
+  # Clock pins of the root gates and the first cells behind each block's
+  # clock pin, where the gating and the partition trees begin
+  set points {}
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+    lappend points [get_pins [get_full_name $gate]/CLK] [get_pins [get_full_name $gate]/GCLK]
+  }
+  foreach root [get_cells -quiet clock_*_root*] {
+    lappend points [get_pins [get_full_name $root]/A] [get_pins [get_full_name $root]/X]
+  }
+  set clock_nets [get_nets -quiet clk]
+  foreach {module netlist spef} [lrange $levels 3 end] {
+    foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $module"] {
+      lappend clock_nets {*}[get_nets -quiet [get_full_name $instance]/clk]
+    }
+  }
+  foreach net $clock_nets {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![get_property [get_cells -of_objects $pin] is_hierarchical]} {
+        lappend points $pin
+      }
+    }
+  }
+  foreach pin $points {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    puts $sinks [format "point\t%s\t%s\t%.4f\t%.4f\t%.4f" [get_full_name $pin] $cell \
       [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
   }
   close $sinks

@@ -12,9 +12,10 @@ import odb
 
 LIMIT_PCT = 10.0
 
-# repair_timing names its hold buffers hold<N>, and the partition ECO names
-# its own eco_hold<N>. A hierarchical name keeps its parent's prefix.
-HOLD_NAME = re.compile(r"(^|/)(eco_)?hold[\d_]*$")
+# repair_timing names its hold buffers hold<N>, the ECOs name theirs
+# eco_hold<N> and, at the reset synchronizer inputs, eco_reset_hold<N>. A
+# hierarchical name keeps its parent's prefix.
+HOLD_NAME = re.compile(r"(^|/)(eco_)?(reset_)?hold[\d_]*$")
 
 # Standard-cell area as sign-off counts it: no fill, decap or tap.
 NOT_COUNTED = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
