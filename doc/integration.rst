@@ -11,85 +11,62 @@ Histogrammer: integration notes
 
 ``hist_top`` is the angle-binned point histogrammer of the lidar SoC, built in
 IHP SG13G2 for 115 MHz at the slow corner. It is delivered as one hard block
-with four placements of the hardened partition ``hist_chan`` inside it. The
-die is 2,739.52 um by 2,179.28 um, as derived in the
-specification, section 10.3. The function, the ports and the registers are
-given in the specification and in *Histogrammer: ports and registers*.
+with four placements of the hardened partition ``hist_chan`` inside it, 2 by 2
+around a horizontal spine that holds the top logic and its two SRAMs. The
+die, the placements and the pins of the current layout are given in section
+12, which is generated from the routed top and changes with the floorplan.
+The function, the ports and the registers are given in the specification and
+in *Histogrammer: ports and registers*.
 
 2. Views
 ========
 
-The views handed over are listed in the following table. The Makefile builds
-them for both levels from a clean checkout. The top's views reference
-``hist_chan`` as a cell, so the partition's views are needed with them.
+``make handoff`` collects the views of both levels into ``build/handoff``,
+one folder for each level, after the backend and the sign-off runs of both
+levels. It empties the folder first and ends by writing ``MANIFEST.tsv``,
+which lists every view with its size and SHA-256 checksum and names the
+commit of the checkout and of the layouts. It fails when a view is missing.
+The views are given in the following table, for ``LEVEL`` ``hist_top`` and
+``hist_chan``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 40 60
 
-   * - View
-     - ``hist_top``
-     - ``hist_chan``
-   * - GDS
-     - full layout, partitions and SRAMs included
-     - full layout, SRAMs included
-   * - LEF
-     - abstract with pins, obstructions and TopMetal2 supply pins
-     - abstract with pins and TopMetal1 supply pins
-   * - Liberty
-     - timing model at the slow, typical and fast corners
-     - timing model at the slow, typical and fast corners
-   * - Netlist
-     - routed Verilog netlist
-     - routed Verilog netlist
-   * - SPEF
-     - extracted parasitics per corner
-     - extracted parasitics per corner
-   * - SDC
-     - modes ``func`` and ``shift``
-     - modes ``func`` and ``shift``
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - full layout, SRAMs (and in the top, the partitions) included
+   * - ``LEVEL.lef``
+     - abstract with pins, obstructions and supply pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``LEVEL.v``
+     - routed netlist, as sign-off reads it
+   * - ``LEVEL_slow_1p08V_125C.spef`` and the typical and fast corners
+     - extracted parasitics
+   * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the modes ``func`` and ``shift``
+   * - ``hist_chan_budget.tcl``
+     - partition clock latency from its clock pin
 
-Each Liberty model is written in a session with one corner, from constraints
-that leave out the driving cell of the clock port, so its arcs carry the
-block's own clock insertion delay and nothing more. For flat timing, read both
-netlists, link ``hist_top``, read the top's SPEF, and read the partition's SPEF
-once for each of ``u_chan0`` to ``u_chan3``.
+The top's views reference ``hist_chan`` as a cell, so the partition's views
+are needed with them. Each Liberty model is written in a session with one
+corner, from constraints that leave out the driving cell of the clock port,
+so its arcs carry the block's own clock insertion and nothing more. For flat
+timing, read both netlists, link ``hist_top``, read the partition's SPEF once
+for each of ``u_chan0`` to ``u_chan3`` and the top's SPEF last.
+``make flat-timing`` does exactly that from these files, and joins the top
+nets that cross a partition boundary to the partition's port nets first.
 
-3. Clocks and resets
+3. Ports and budgets
 ====================
 
-``clk`` is the only clock input, 115 MHz (8.70 ns), on the west edge.
-``clk_axi`` (17.40 ns) is derived inside the block by a clock gate whose
-enable toggles every cycle, so its edges are edges of ``clk``, and it needs no
-clock from the SoC. There are no asynchronous clocks.
-
-The SoC's AXI4-Lite master runs on ``clk`` and takes the phase of ``clk_axi``
-from ``s_axil_phase``, which is high in the ``clk`` cycle that ends with a
-rising edge of ``clk_axi``. The master either uses ``s_axil_phase`` as the
-clock enable of its AXI4-Lite registers or feeds it to a clock gate of its
-own on ``clk``. Either way, its registers change only on ``clk_axi`` rising
-edges, and the AXI4-Lite signals between the master and the block are timed
-on the SoC side as paths of one ``clk_axi`` period. During an AXI reset
-``s_axil_phase`` stays low and ``clk_axi`` stops. Both start again in the
-first cycle after the release.
-
-``rst_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are
-active low and may be asserted and released at any time, because each passes
-a two-stage synchronizer on ``clk`` inside the block. ``clk`` must therefore
-run while a reset is asserted, and each reset must stay low for at least three
-``clk`` cycles. Either reset may be applied alone, with the outcome given in
-the specification, section 6. After a core reset, ``tdc_ready`` and
-``m_axis_tvalid`` stay low until the partitions have swept their SRAMs, so
-the SoC must wait for ``tdc_ready`` and not for a fixed time. ``test_mode``
-must be tied to 0 in the application, and ``scan_en`` held at 0.
-
-4. Port budgets
-===============
-
 The external delays available to the SoC are given in the following table.
-They count from the mean clock arrival at the block's port registers. Every
-input is assumed to be driven by a ``sg13g2_buf_4`` and every output to drive
-20 fF.
+They count from the mean clock arrival at the block's registers, so the SoC
+side of each path must include the block's clock latency of section 10.
+Every input is assumed to be driven by an ``sg13g2_buf_4`` and every output to
+drive 20 fF. Every minimum delay is 0.
 
 ==================  =====  ===========  ========  ========  ===================
 Group               Edge   Clock        Input     Output    Mode
@@ -99,71 +76,166 @@ Encoder             west   ``clk``      3.9 ns              ``func``
 Point stream        east   ``clk``      4.3 ns    4.3 ns    ``func``
 AXI4-Lite           east   ``clk_axi``  7.8 ns    7.8 ns    ``func``
 ``s_axil_phase``    east   ``clk``                3.9 ns    ``func``
-Scan                west   ``clk``      12.0 ns   12.0 ns   ``shift``, 25 MHz
+Scan                west   ``clk``      4.0 ns    4.0 ns    ``func``, hold only
+All ports           both   ``clk``      12.0 ns   12.0 ns   ``shift``, 25 MHz
 ==================  =====  ===========  ========  ========  ===================
 
-The AXI4-Lite figures are 7.8 ns of the 17.4 ns period of ``clk_axi``, so the
-block's outputs are valid at most 9.6 ns after a ``clk_axi`` edge. ``rst_n``,
-``rst_axi_n`` and ``test_mode`` carry no budget.
+``rst_n`` and ``rst_axi_n`` carry no budget. Each is bounded to one period
+from the port to its synchronizer, without a hold check. The partition's own
+ports are inside the block and budgeted in its constraints: 3.5 ns on each
+side of a boundary path, with a minimum of 0.10 ns on its inputs.
 
-5. Pins
-=======
+4. Clocks and modes
+===================
 
-Every top port sits on the west or the east edge, within the 360 um height of
-the spine and centred on its centre line, 1,089.64 um above the south edge of
-the die (first estimate). The north and south edges have no pins. The spans
-are given in the following table.
+``clk`` is the only clock input, 115 MHz (8.70 ns), on the west edge.
+``clk_axi`` (17.40 ns) is derived inside the block by a clock gate whose
+enable toggles every cycle, so its edges are edges of ``clk``, and it needs
+no clock from the SoC. There are no asynchronous clocks. The modes and the
+constraints that carry them are given in the following table.
 
-=====  =====  ===============================================================  =========
-Edge   Pins   Ports                                                            Span
-=====  =====  ===============================================================  =========
-West   114    ``clk``, ``rst_n``, ``rst_axi_n``, ``tdc_*``, ``enc_*``,         192 um
-              ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-East   174    ``m_axis_*``, ``s_axil_*``, ``s_axil_phase``                     292 um
-=====  =====  ===============================================================  =========
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
 
-``clk`` is on the spine's centre line. Pins are on Metal3 and Metal5. The TDC
-macro should sit beside the west span, because the TDC lanes have the tightest
-input budget.
+   * - Mode
+     - SDC
+     - Clocks and settings
+   * - ``func``
+     - ``hist_top.sdc``
+     - ``clk`` at 8.70 ns and ``clk_axi`` generated at 17.40 ns, ``scan_en``
+       and ``test_mode`` held at 0
+   * - ``shift``
+     - ``hist_top_shift.sdc``
+     - ``clk`` at 40.0 ns, ``scan_en`` and ``test_mode`` held at 1, every
+       root gate open
 
-6. Power
-========
+Both files set a setup uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns
+and derates of 5%, early and late, on cells and nets. They place the port
+budgets with the sign-off SDC procedure ``at_mean_arrival``, which they read
+from the file named by ``SIGNOFF_SDC_PROCS`` when the session does not
+already have it. An integrator without that file sets each port's delay with
+``-clock clk`` and adds the mean register latency of section 10.
 
-The block has one supply, VDD, and its ground, VSS, at 1.20 V nominal. It is
-signed off at 1.08 V (slow) and 1.32 V (fast). The supply pins are TopMetal2
-horizontal straps over the whole die, VDD and VSS alternating, 10.0 um wide at
-a 75.6 um pitch (first estimate). They run to the west and east edges of the
-die, where the SoC grid joins them. The block has no ring. The SRAMs' array
-supply is joined to VDD inside the block.
+5. AXI4-Lite and s_axil_phase
+=============================
 
-The block's static IR-drop limit of 3% per rail counts from its TopMetal2
-pins, so the drop in the SoC grid up to them must be budgeted separately. No
-SoC routing may cross the block, because the block uses TopMetal1 for signals
-and TopMetal2 for power.
+The SoC's AXI4-Lite master runs on ``clk`` and takes the phase of
+``clk_axi`` from ``s_axil_phase``, which is high in the ``clk`` cycle that
+ends with a rising edge of ``clk_axi``. The master either uses
+``s_axil_phase`` as the clock enable of its AXI4-Lite registers or feeds it to
+a clock gate of its own on ``clk``. Either way, its registers change only on
+``clk_axi`` rising edges, and the AXI4-Lite signals between the master and
+the block are timed on the SoC side as paths of one ``clk_axi`` period. The
+block's AXI4-Lite outputs are valid at most 9.6 ns after the mean clock
+arrival at its registers, which leaves the master 7.8 ns of the 17.4 ns
+period, and the master's outputs may take up to 7.8 ns to reach the block's
+inputs. ``s_axil_phase`` is a ``clk`` register output that leaves the master
+3.9 ns of the 8.70 ns period. During an AXI
+reset ``s_axil_phase`` stays low and ``clk_axi`` stops. Both start again in
+the first cycle after the release.
 
-7. Scan
-=======
+6. Resets
+=========
+
+``rst_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Both are
+active low and may be asserted and released at any time and in any order,
+because each passes a two-stage synchronizer on ``clk`` inside the block.
+``clk`` must run while a reset is asserted, and each reset must stay low for
+at least three ``clk`` cycles. At power-up both are held low until ``clk``
+runs and then released. Either reset may later be applied alone, with the
+outcome given in the specification, section 6. The AXI port accepts nothing
+during an AXI reset and answers from the first cycle after its release.
+During a core reset it keeps working, core registers read their reset values
+and window accesses get SLVERR. After a core reset, ``tdc_ready`` and
+``m_axis_tvalid`` stay low until the partitions have swept their SRAMs, so
+the SoC must wait for ``tdc_ready`` and not for a fixed time.
+
+7. Scan and test mode
+=====================
 
 The block has full scan in ten chains, ``scan_in[9:0]`` to
 ``scan_out[9:0]``. Chains 2i and 2i + 1 run through ``u_chan<i>``, and chains
 8 and 9 are the top's own. In shift, ``scan_en`` and ``test_mode`` are both 1,
 ``clk`` runs at 25 MHz, every clock gate is opened by its test enable, and the
 reset synchronizers are bypassed, so ``rst_n`` and ``rst_axi_n`` act on the
-flops directly. The constraints cover the modes ``func`` and ``shift``. Chain
-lengths are given with the views.
+flops directly and must be held inactive by the tester while it shifts.
+``test_mode`` also holds every SRAM disabled, so scan capture never writes a
+memory. ``make scan-shift-top`` shifts a pattern through all ten chains of the
+routed netlist and prints each chain's length. In the application
+``test_mode`` must be tied to 0 and ``scan_en`` held at 0.
 
-8. State of the views
-=====================
+8. Power
+========
 
-``make handoff`` collects the views into ``build/handoff``. Both levels are
-routed to GDS and repaired by a scripted ECO. The LEF and Liberty of each
-level are written one corner per session from its routed database, and the
-netlists and SPEF of both levels come from the sign-off extraction.
+The block has one supply, VDD, and its ground, VSS, at 1.20 V nominal. It is
+signed off at 1.08 V (slow) and 1.32 V (fast). The supply pins are TopMetal2
+horizontal straps over the whole die width, VDD and VSS alternating, which
+the SoC grid joins at the west and east edges, and the ends of one TopMetal1
+strap of each net at the north and south edges. Their widths, pitch and
+count are given in section 12.3. The block has no ring, and the SRAMs' array
+supply is joined to VDD inside the block.
 
-The design is not signed off. The partition's whole sign-off passes. The
-top's passes every check but one: its mutant draw catches 25 of 30 against
-26, and the five survivors change nothing that the ports show (listed with
-their causes in ``signoff/pending``). Measured figures stand in the README
-and in the run records, each with the run that produced it. The clock
-targets are met in the flat clock report (insertion 2.550 ns, skew 0.520 ns
-at the slow corner, 0.263 ns inside each partition).
+The specification's static IR-drop limit of 3% per rail is shared between the
+levels, because a cell in a partition sees the drops of both grids in series:
+2.0% (21.6 mV at 1.08 V) inside a partition and 1.0% (10.8 mV) in the top,
+counted from the block's TopMetal2 pins. The drop in the SoC grid up to those
+pins must be budgeted by the SoC on top of the 3%. The sign-off runs of the
+layouts of commit c86ce29 read 0.11% in the partition and 0.06% in the top.
+The partition grid is to gain Metal5 straps, and these figures must be
+refreshed with it.
+
+9. Floorplan and keep-outs
+==========================
+
+No SoC routing may cross the block, because the block uses TopMetal1 for
+signals and TopMetal2 for power. All signal pins sit on the west and east
+edges, within the height of the spine, and the north and south edges have
+none (section 12.2). Inside the block the channels between the partitions
+hold no cells and carry no signal; the specification allows at most 40 um.
+Each SRAM has a 10 um halo on its pin side and, in the spine, 5 um on its
+other sides.
+
+The TDC macro should sit beside the west pin span, because the TDC lanes have
+the tightest budget of the block's inputs: 3.5 ns of the 8.70 ns period for
+the TDC's clock to output and its wire to the pin. The TDC's launch clock
+must be balanced with the block's register clock, which arrives the block's
+latency of section 10 after ``clk`` at the port, or the SoC must count that
+latency against the TDC's launch. The TDC's outputs must not change before
+that arrival, since the minimum input delay is 0. The block's registers
+behind the TDC lanes are repaired to 0.15 ns of hold at that minimum, timed
+flat.
+
+10. Clock port
+==============
+
+``clk`` is on the west edge on the spine's centre line. The constraints and
+the views assume that an ``sg13g2_buf_4`` drives it. The port net runs about
+1 mm on Metal5 to the block's first clock buffer, and with that driver the
+transition at that buffer is 0.24 ns at the slow corner and 0.10 ns at the
+fast corner (layouts of commit c86ce29). The SoC's clock driver must be at
+least that strong, and a stronger one shortens the block's insertion. The
+load of the port and the shortest and longest clock paths inside the block
+are given in section 12.4 for each corner, from the block's Liberty model.
+Measured flat from the port, the block's registers and SRAMs are clocked 2.03
+to 2.55 ns after ``clk`` at the slow corner and 0.91 to 1.11 ns at the fast
+corner, as given in *Histogrammer: clock distribution*, section 7.3.
+
+11. State of the views
+======================
+
+Both levels are routed to GDS and repaired by a scripted ECO. The LEF and
+Liberty of each level are written one corner per session from its routed
+database, and the netlists and SPEF of both levels come from the sign-off
+extraction. The design is not signed off. The partition's whole sign-off
+passes. The top's passes every check but its mutant draw (25 of 30 caught
+against 26), and its die is larger than the specification's goal, because it
+was derived from the first-estimate partition outline. Both items stand in
+the list of open items with their figures. The die and the partition grid
+are being changed, so every figure of section 12 and the IR and clock figures
+above must be refreshed from the rebuilt layouts.
+
+12. Figures
+===========
+
+.. include:: figures/integration.inc

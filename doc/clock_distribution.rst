@@ -1,0 +1,178 @@
+.. ===========================================================================
+.. clock_distribution.rst : clock tree as built, insertion, budget and power
+.. ===========================================================================
+
+=====================================
+Histogrammer: clock distribution
+=====================================
+
+1. Clock tree
+=============
+
+1.1 Top
+-------
+
+``clk`` enters on the west edge on the spine's centre line and runs to the
+die centre, where the seven root clock gates of the specification, section
+12.1, sit. Before the tree is built, the top's clock step places the gates
+of the datapath, the calibration table and ``clk_axi`` at the die centre and
+each partition gate 20 um from it towards its partition's clock pin. It adds
+an ``sg13g2_buf_8`` (``clock_free_root``) at the centre for the ungated
+registers, so that the root net carries only the trunk, and an
+``sg13g2_buf_16`` beside each partition gate, because a one-size gate cannot
+drive 300 um of wire and the partition pin. The tree builder then clusters
+the leaves in groups of at most 8 within 100 um, spaces its buffers 340 um
+apart and starts from an ``sg13g2_buf_16``. Its own latency balance is
+turned off, because it took the root gates for sinks of zero latency.
+
+The trunk and each partition branch get the non-default rule
+``clock_double`` (double width and double spacing on Metal4 and Metal5), and
+every clock net is routed on Metal4 and Metal5 only. The query of the routed
+top in section 7.1 shows where the built tree departs from this plan:
+
+* The port net itself carries about 1 mm of Metal5 to the first buffer near
+  the die centre, so the trunk has two ``sg13g2_buf_16`` stages where the
+  specification planned four stages 340 um apart. The load that the SoC's
+  clock driver sees is given in *Histogrammer: integration notes*,
+  section 12.4.
+* The four partition branch nets run on Metal2 and Metal3, where the
+  double-width rule does not apply. They are the same length within 6%.
+* The calibration table's gate stands beside the table, about 850 um west
+  of the centre, and its branch is short.
+
+Every gate's test enable comes from ``scan_en`` through the scan enable
+buffer tree, so the whole tree runs in scan shift. The partition gates and
+the datapath gate share the sequencer's enable, the ``clk_axi`` gate takes
+the toggle register, and the table gate its own enable.
+
+1.2 Partition
+-------------
+
+The partition's tree is built from its clock pin by the tree builder with
+clusters of at most 8 sinks within 100 um and buffers 200 um apart. The pin
+drives two subtrees, as given in section 7.2. The flops hang from
+``clkbuf_regs_0_clk``. The eight SRAM clock pins hang from a chain of
+``sg13g2_buf_16`` delay buffers that the builder inserted to balance them
+with the flops, and each bank's four pins are driven by one ``sg13g2_buf_16``
+at their middle in the bank channel. That local buffer was added because the
+builder's single buffer near the readout band left the even bank's pins at
+0.29 ns of transition against 0.13 ns for the odd bank's, and the SRAM hold
+figures of the specification, section 9.4, grow with the clock transition.
+One stage of the delay chain was taken out again to keep the SRAM pins at the
+flops' mean arrival.
+
+1.3 SRAM clock pins
+-------------------
+
+The SRAMs capture their inputs on their own internal clock path, and every
+read is registered at once, so their clock pins are balanced against the
+flops of their own tree rather than made early or late. In the partition
+they arrive shortly after the flops' mean, and in the top the tree repair
+step gives an SRAM clock pin a delay cell where it arrives more than 0.15 ns
+ahead of its branch's flops. The figures are given in section 7.5.
+
+2. Insertion and skew
+=====================
+
+The clock figures are taken flat, from ``clk`` to every flop and SRAM clock
+pin, with both levels' netlists and extracted parasitics from the hand-off
+views, the sign-off Liberty of each corner and no derates. Nets that cross
+the partition boundary are joined to the partition's port nets in the
+parasitics, so that the partition branches carry their full wire. Sinks are
+grouped by partition, by top branch and by SRAM in section 7.3, at the slow,
+typical and fast corners.
+
+At the slow corner (``make clock-distribution`` on the layouts of commit
+c86ce29) the insertion is 2.550 ns against the specification's 5.1 ns and
+the skew over every sink of the core domain 0.520 ns against 0.7 ns. The
+largest transition at a sink is 0.099 ns. The top's ungated registers are the
+latest sinks and the partition flops the earliest, so the skew is mostly the
+difference between the top's branches and the partitions, which the balance
+step of section 4.3 removes.
+
+3. Root gating
+==============
+
+Each partition branch passes its root gate and a branch buffer before the
+balanced tree of the partition begins at its pin. Section 7.4 gives the
+arrival at each gate's clock input, the gate's own delay and the arrival
+behind each partition pin. At the slow corner a partition gate takes about
+0.21 ns, against 0.15 ns for the buffer that starts the ungated branch, so
+the gating adds about 0.05 ns ahead of the partitions over an ungated root.
+Of the 0.43 ns from a gate's input to the first cells behind its partition
+pin, the rest is the branch buffer and its 400 um of wire, which an ungated
+branch to the same pin would need as well.
+
+4. Partition latency budget
+===========================
+
+4.1 Budget file
+---------------
+
+One partition abstract serves all four placements, so the partition's
+latency from its clock pin is written once, as a minimum and a maximum at the
+slow and fast corners, into ``constraints/hist_chan_budget.tcl``. The
+partition's clock budget step (``make chan-budget``) writes it from the
+routed partition with the flow's own extraction, without derates, over every
+flop and SRAM clock pin, and runs again after the partition ECO.
+
+4.2 Placements against the budget
+---------------------------------
+
+Section 7.6 compares the budget with the partition timed alone on the
+sign-off extraction and with each of the four placements timed flat. The
+sign-off extraction reads the slow corner with about 12% more capacitance
+than the flow's, so the partition alone comes out about 0.03 ns (minimum) and
+0.06 ns (maximum) later than its budget at the slow corner. The four
+placements lie within 0.04 ns of the budget at the slow corner and within
+0.01 ns at the fast corner. The placements differ from each other by less
+than 0.01 ns, because every partition pin is reached through a branch of the
+same length.
+
+4.3 How the top builds to it
+----------------------------
+
+The top's tree repair step reads the budget file and takes the mean of the
+slow minimum and maximum as the partition's latency. Each top branch gets
+delay cells behind its root until its mean arrival meets the partitions' pin
+arrival plus that latency, within 0.05 ns. The step works on placement
+estimates, and extracted, the partition pins arrived about 0.18 ns earlier
+and the top's branches about 0.2 ns later, which leaves the top's flops about
+0.3 ns after the partition flops (section 7.3). The top's ECO therefore
+balances its branches again on the routed database, to the partitions' mean
+flop arrival taken from extracted arrivals. Its figures are given in its own
+run record.
+The top's constraints do not read the budget, because the partition's
+Liberty views carry its clock latency in their arcs.
+
+5. Clock power
+==============
+
+Section 7.7 gives the clock tree's share of standard-cell power in the
+workload and idle runs. The tree is every buffer, delay cell, dummy load and
+gate that the query of section 7.1 finds on the clock nets, and its power
+includes the switching of the clock wire and of the sink clock pins, which
+the timer books to the driving cell. The flops' own clock power is counted
+with the flops. On the layouts of commit c86ce29 the tree draws about 41% of
+the block's standard-cell power in the workload run and about half of it in
+idle, where the trunk, the ungated branch and ``clk_axi`` keep running. The
+power runs are the sign-off command's, at the typical corner, which is the
+corner that the specification names for power.
+
+6. What was run
+===============
+
+``make clock-distribution`` queries both routed databases, runs the flat
+sessions at the three corners and the partition alone at the slow and fast
+corners (about one minute with three threads), and reads the power runs of
+``make idle-power``, which it does not run. It fails when a view, a power run
+or a session is missing, when a top sink lies outside the queried tree, or
+when fewer than 18 SRAMs are clocked. Hold is not judged here: it is covered
+by *Histogrammer: hold closure*. The typical corner is timed only for the
+clock figures. Section 7 is generated and must be generated again for every
+new layout.
+
+7. Figures
+==========
+
+.. include:: figures/clock_distribution.inc
