@@ -63,7 +63,7 @@ signoff:
 	$(MAKE) --no-print-directory chan-place chan-backend
 	$(MAKE) --no-print-directory top-place top-backend
 	$(MAKE) --no-print-directory -k chan-signoff top-signoff handoff reset-xsim scan-shift-top \
-	  flat-timing clock-report hold-area idle-power
+	  flat-timing clock-report hold-area idle-power figures
 
 # ---------------------------------------------------------------------------
 # Hand-off views for chip integration
