@@ -29,7 +29,8 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   NUM_CORES=$(TOP_CORES)
 TOP_ORFS = $(call top_orfs,$(TOP_BUILD))
 
-.PHONY: top-views top-synth top-floorplan top-place top-place-check top-place-timing top-image top-early top-ci top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-place-check top-place-timing top-check top-port-report
+.PHONY: top-image top-early top-ci top-clean
 .PHONY: top-cts top-grt top-route top-final top-eco top-abstract top-backend top-clock-report top-layout-image top-signoff
 
 # ---------------------------------------------------------------------------
@@ -50,6 +51,8 @@ top-place: top-floorplan
 	$(TOP_ORFS) place
 	$(MAKE) --no-print-directory top-place-check
 	$(TOP_PLACE_TIMING)
+	$(MAKE) --no-print-directory top-port-report
+	$(MAKE) --no-print-directory top-check
 
 # Each later stage starts from the database that the stage before it saved.
 top-cts:
@@ -110,6 +113,18 @@ TOP_PLACE_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/place_check.t
 top-place-check:
 	$(TOP_PLACE_CHECK) RUN_LOG_NAME_STEM=3_6_place_check_func CHECK_MODE=func
 	$(TOP_PLACE_CHECK) RUN_LOG_NAME_STEM=3_6_place_check_shift CHECK_MODE=shift CHECK_SDC=$(abspath constraints/hist_top_shift.sdc)
+
+# Floorplan targets on the placed top: partition channel and spine, die
+# margin, partition and SRAM orientation, pin sides and routing layers. CI
+# stops at the top's synthesis, so top-place runs it.
+top-check:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.py) \
+	  RUN_LOG_NAME_STEM=3_8_check_floorplan
+
+# Distance from every top port to the register behind it
+top-port-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/hist_top/port_report.tcl) \
+	  RUN_LOG_NAME_STEM=3_9_port_registers
 
 # Slow-corner timing of the placed top, with the sign-off derates and
 # uncertainty of its constraints.
