@@ -12,7 +12,7 @@ Histogrammer: integration notes
 ``hist_top`` is the angle-binned point histogrammer of the lidar SoC, built in
 IHP SG13G2 for 115 MHz at the slow corner. It is delivered as one hard block
 with four placements of the hardened partition ``hist_chan`` inside it. The
-die is 2,739.52 um by 2,179.28 um, as derived in the
+die is 2,628.32 um by 2,110.34 um, as derived in the
 specification, section 10.3. The function, the ports and the registers are
 given in the specification and in *Histogrammer: ports and registers*.
 
@@ -109,20 +109,22 @@ block's outputs are valid at most 9.6 ns after a ``clk_axi`` edge. ``rst_n``,
 5. Pins
 =======
 
-Every top port sits on the west or the east edge, within the 360 um height of
-the spine and centred on its centre line, 1,089.64 um above the south edge of
-the die (first estimate). The north and south edges have no pins. The spans
+Every top port sits on the west or the east edge, within the 359.10 um height
+of the spine and centred on its centre line, 1,055.17 um above the south edge
+of the die. The north and south edges have no pins. The spans
 are given in the following table.
 
 =====  =====  ===============================================================  =========
 Edge   Pins   Ports                                                            Span
 =====  =====  ===============================================================  =========
-West   114    ``clk``, ``rst_n``, ``rst_axi_n``, ``tdc_*``, ``enc_*``,         192 um
+West   114    ``clk``, ``rst_n``, ``rst_axi_n``, ``tdc_*``, ``enc_*``,         203 um
               ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-East   174    ``m_axis_*``, ``s_axil_*``, ``s_axil_phase``                     292 um
+East   174    ``m_axis_*``, ``s_axil_*``, ``s_axil_phase``                     306 um
 =====  =====  ===============================================================  =========
 
-``clk`` is on the spine's centre line. Pins are on Metal3 and Metal5. The TDC
+``clk`` is on the spine's centre line. Pins are on Metal3 and Metal5. Within
+each span the TDC lanes, the encoder, the AXI4-Lite slave and the point stream
+each take a band of their own (specification, section 10.3). The TDC
 macro should sit beside the west span, because the TDC lanes have the tightest
 input budget.
 

@@ -591,64 +591,117 @@ the middle of the span, 110 um from the east corner.
 10.3 Top level
 --------------
 
-The top is a rectangle with the four partitions at its corners around a
-horizontal spine. The spine runs from the west edge to the east edge, so every
-top port enters or leaves the spine and none crosses a partition. The upper
-partitions have their pin edge facing south onto the spine and the lower ones
-facing north. The placements bring every pin span to the die centre. They are
-given in the following table, with the lower left corner of each outline as a
-first estimate.
+The top is a rectangle with the four partitions 2 x 2 around a horizontal
+spine. The spine runs from the west edge to the east edge, so every top port
+enters or leaves the spine and none crosses a partition. The upper partitions
+have their pin edge facing south onto the spine and the lower ones facing
+north. Each partition stands against the vertical channel and the spine, both
+centred on the die, and the orientations turn every pin span towards the die
+centre. The placements are given in the following table, with the lower left
+corner of each outline.
 
 ===========  ============  ===========  ======================
 Instance     Position      Orientation  Origin (um)
 ===========  ============  ===========  ======================
-``u_chan0``  upper left    R0           (10.00, 1,269.64)
-``u_chan1``  upper right   MY           (1,379.76, 1,269.64)
+``u_chan0``  upper left    R0           (10.00, 1,234.72)
+``u_chan1``  upper right   MY           (1,324.24, 1,234.72)
 ``u_chan2``  lower left    MX           (10.00, 10.00)
-``u_chan3``  lower right   R180         (1,379.76, 10.00)
+``u_chan3``  lower right   R180         (1,324.24, 10.00)
 ===========  ============  ===========  ======================
 
-With a 10 um margin at the die edge, the die size is derived as follows.
+The die is derived from the hardened partition outline of 1,294.08 x
+865.62 um, with a 10 um margin at the die edge, as follows.
 
-* The width is 10 + 1,349.76 + 20 + 1,349.76 + 10 = 2,739.52 um.
-* The height is 10 + 899.64 + 360 + 899.64 + 10 = 2,179.28 um.
+* The width is 10 + 1,294.08 + 20.16 + 1,294.08 + 10 = 2,628.32 um.
+* The height is 10 + 865.62 + 359.10 + 865.62 + 10 = 2,110.34 um.
+* The area is 5,546,649 um2.
 
-The vertical channel between the left and right partitions is 20 um wide,
-within the limit of 40 um. It holds no cells and no signal crosses it, so it
-is kept narrow, which also shortens the clock branches. The die centre is at
-(1,369.76, 1,089.64). Every partition clock pin lies 120 um to the east or
-west and 180 um to the north or south of the die centre, 300 um of wire in
-all, and the far end of each pin span is within 284 um of the centre in a
-straight line.
+The vertical channel between the left and right partitions is 20.16 um wide
+(42 sites), within the limit of 40 um. It holds no cells and no signal
+crosses it, and it carries one TopMetal1 strap of each supply net (section
+11). Two 4 um straps 4 um apart, each 4 um clear of its partition, take
+20 um, and 20.16 um is the next width on the site grid. The narrow channel
+also shortens the clock branches. The core starts at the partitions' outer
+corners, so the spine rows begin on the lower partitions' top edge and the
+core is 553 rows high. The site grid moves the core's west edge to 10.08 um,
+which leaves it 5,433 sites wide. No partition edge meets a row end, so the
+partitions keep their 10 um margin.
 
-The spine is 360 um high, a height set by the point FIFO. The macro
-(219.77 um), a 10 um halo on its pin side and a placeable strip of 40 um at
-its pin edge for the read register take 270 um. The remaining 90 um of rows
-carry the record path and the AXI4-Lite slave past the macro to the east
-ports. Both spine SRAMs lie against the south edge of the spine, placed MX so
-that their pins face north, with a 10 um halo on the pin side and 5 um on
-the other sides, where abutting cells break the well and Metal1 spacing
-rules against the SRAM's edge. The calibration
-table is at the west end beside the mapper and the point FIFO at the east end
-beside the stream output, each about 60 um from the die edge to leave room
-for the port registers. The die centre holds the photon fan-out registers,
-the sequencer, the merger and the root clock gates. With about 14,000 cells of
-17.5 um2 (245,000 um2) on 767,867 um2 of spine outside the SRAMs and halos,
-the spine runs at about 32%.
+The die centre is at (1,314.16, 1,055.17). The hardened partition has its
+clock pin 174.24 um from its east corner and its pin span from 86.02 um to
+319.30 um from that corner. Every partition clock pin therefore lies
+184.32 um to the east or west and 179.91 um to the north or south of the die
+centre, 364 um of wire and 258 um in a straight line. The near end of each
+pin span is 204 um from the centre in a straight line and the far end
+375 um. The far end is set by the partition's own span, which reaches
+319 um from its corner, and no placement of the outlines brings it within
+300 um.
+
+The spine is 359.10 um high (95 rows), the row multiple nearest the 360 um
+that the point FIFO sets. The macro (219.77 um), a 10 um halo on its pin side
+and a placeable strip of 40 um at its pin edge for the read register take
+270 um. The remaining 89 um of rows carry the record path and the AXI4-Lite
+slave past the macro to the east ports. Both spine SRAMs lie against the
+south edge of the spine, placed MX so that their pins face north, with a
+10 um halo on the pin side and 5 um on the other sides, where abutting cells
+break the well and Metal1 spacing rules against the SRAM's edge. The
+calibration table is at the west end beside the mapper and the point FIFO
+at the east end beside the stream output, each 110 um from the die edge to
+leave the port register strips whole. The die centre holds the photon fan-out registers, the
+sequencer, the merger and the root clock gates. With about 14,000 cells of
+17.5 um2 (245,000 um2) on 689,900 um2 of spine rows outside the SRAMs and
+halos, the spine runs at about 36%.
 
 The top ports sit on the west and east edges within the height of the spine,
 centred on its centre line. Pins alternate between Metal3 and Metal5 with
-1.68 um between adjacent pins. The spans are given in the following table.
+1.68 um between adjacent pins, and each span has eight spare slots. The spans
+are given in the following table.
 
 =====  =====  ======================================================  =========
 Edge   Pins   Groups                                                  Span
 =====  =====  ======================================================  =========
-West   114    ``clk``, resets, TDC lanes, encoder, scan, test mode    192 um
-East   174    point stream, AXI4-Lite, ``s_axil_phase``               292 um
+West   114    ``clk``, resets, TDC lanes, encoder, scan, test mode    203 um
+East   174    point stream, AXI4-Lite, ``s_axil_phase``               306 um
 =====  =====  ======================================================  =========
 
 ``clk`` sits on the spine's centre line. The north and south edges have no
-pins.
+pins. Within each span the port groups take bands, stacked from the bottom
+with three spare slots each, and the other pins of the edge take the rest
+above them. The bands are given in the following table.
+
+=====  ===================================  =========================
+Edge   Band, bottom first                   y (um)
+=====  ===================================  =========================
+West   TDC lanes (72 pins)                  953.53 to 1,079.53
+West   encoder (17 pins)                    1,079.53 to 1,113.13
+West   ``clk`` excepted, the other 24 pins  1,113.13 to 1,156.81
+East   AXI4-Lite and ``s_axil_phase``       902.29 to 1,087.09
+East   point stream                         1,087.09 to 1,208.05
+=====  ===================================  =========================
+
+The stream takes the top of the east span, because the merger lies above the
+point FIFO. The first and last registers of the TDC lanes, the encoder, the
+point stream and the AXI4-Lite slave are held during global placement in a
+strip along their edge of the spine rows, 60 um deep in the west and 90 um
+in the east, from the placement without pins onwards, so that the pin
+placer puts each pin level with its register. These are the registers that
+a port reaches through buffers and inverters only or, behind an enable mux
+or a gate, through at most two logic cells. The east strip holds about
+10,700 um2 of registers and the west strip about 5,700 um2. The strips are
+released before placement repair. The following ports are left out.
+
+=============================  =================================================
+Ports                          Reason
+=============================  =================================================
+``rst_n``, ``rst_axi_n``       Each enters a synchronizer that stands at the
+                               centre of the reset tree that it drives.
+``scan_en``, ``test_mode``     Each reaches every scan flop or clock gate.
+``s_axil_phase``               The ``clk_axi`` toggle, beside the ``clk_axi``
+                               gate at the die centre.
+``scan_in``, ``scan_out``      Chains 0 to 7 start and end at the partition
+                               pin spans. Chains 8 and 9 are stitched after
+                               the first placement from the west column.
+=============================  =================================================
 
 11. Power grid
 ==============
@@ -707,7 +760,7 @@ and TopMetal1 (0.021 ohm per square), so it takes the smaller share.
 --------------
 
 The clock port is on the west edge on the spine's centre line. A trunk runs
-1,370 um along the centre line to the die centre, where the root clock gates
+1,314 um along the centre line to the die centre, where the root clock gates
 sit. The branches from the die centre are listed in the following table.
 Every gate has a test enable driven by ``scan_en``, so the whole tree is
 clocked in scan shift.
@@ -767,7 +820,7 @@ Total                                        5.1 ns       0.70 ns
 
 The first segment is expected at about 1.27 ns. The port takes 0.15 ns, four
 trunk stages 0.60 ns, a root gate driving one buffer 0.22 ns, and two stages
-over the 300 um to the partition pin 0.30 ns. The second is expected at about
+over the 364 um to the partition pin 0.30 ns. The second is expected at about
 1.3 ns, with four stages over the 1.5 mm from the pin to the farthest SRAM
 clock pin and three fanout levels to the flops of each quarter of the
 partition. The reserve covers the difference between the abstract and the

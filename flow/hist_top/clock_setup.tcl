@@ -62,7 +62,7 @@ puts "Clock: [llength $free_loads] ungated sinks moved behind clock_free_root"
 # ---------------------------------------------------------------------------
 # Partition branches
 # ---------------------------------------------------------------------------
-# A one-size gate cannot drive 300 um of wire and the partition clock pin,
+# A one-size gate cannot drive 360 um of wire and the partition clock pin,
 # so each partition branch starts with a large buffer beside its gate. The
 # tree builder leaves these nets alone.
 foreach inst $gates {

@@ -64,14 +64,18 @@ export REMOVE_ABC_BUFFERS      = 1
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Partitions 2 x 2 around a 360 um spine, with a 20 um channel between left
-# and right and a 10 um margin at the die edge:
-#   width  10 + 1,349.76 + 20 + 1,349.76 + 10 = 2,739.52 um
-#   height 10 + 899.64 + 360 + 899.64 + 10    = 2,179.28 um
+# Partitions 2 x 2 around a spine of 95 rows, with a channel of 42 sites
+# between left and right and a 10 um margin at the die edge. The channel is
+# the narrowest on the site grid that holds the pair of TopMetal1 channel
+# straps 4 um clear of each partition (4 + 4 + 4 + 4 + 4 = 20 um). The
+# spine is the row multiple nearest the 360 um that the point FIFO sets.
+#   width  10 + 1,294.08 + 20.16 + 1,294.08 + 10 = 2,628.32 um
+#   height 10 + 865.62 + 359.10 + 865.62 + 10    = 2,110.34 um
 # The core starts at the partitions' outer corners, so that the spine rows
-# begin on the lower partitions' top edge.
-export DIE_AREA  = 0 0 2739.52 2179.28
-export CORE_AREA = 10.00 10.00 2729.52 2169.28
+# begin on the lower partitions' top edge. The site grid moves its west edge
+# to 10.08 um.
+export DIE_AREA  = 0 0 2628.32 2110.34
+export CORE_AREA = 10.00 10.00 2618.32 2100.34
 
 export MAKE_TRACKS       = $(TOP_ROOT)/flow/common/make_tracks.tcl
 export FASTROUTE_TCL     = $(TOP_ROOT)/flow/common/fastroute.tcl
@@ -87,8 +91,10 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # Placement
 # ---------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pin_constraints.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/port_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/reset_tree.tcl
+export PRE_RESIZE_TCL                = $(TOP_ROOT)/flow/hist_chan/region_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW)/supply_connect.tcl
 export IO_PLACER_H                   = Metal3 Metal5
 export IO_PLACER_V                   = Metal2 Metal4

@@ -1,5 +1,5 @@
 # ===========================================================================
-# macro_place.tcl : partitions at the corners, SRAMs in the spine
+# macro_place.tcl : partitions around the spine, SRAMs in it
 # ===========================================================================
 
 set block [ord::get_db_block]
@@ -46,19 +46,22 @@ proc place {inst left bottom orient} {
 # ---------------------------------------------------------------------------
 # Partitions
 # ---------------------------------------------------------------------------
-# The partitions sit in the die corners with a 10 um margin. Their pin
-# spans lie at the east end of the south edge, so the orientations turn every
-# span towards the die centre: upper left R0, upper right MY, lower left MX,
-# lower right R180. The margin is taken from the die and not from the core,
-# which the site grid moves by up to one row.
-set margin 10.0
+# The partitions stand against a 20.16 um channel and a 359.10 um spine,
+# both centred on the die, and the die margin follows from the die size.
+# Their pin spans lie at the east end of the south edge, so the orientations
+# turn every span towards the die centre: upper left R0, upper right MY,
+# lower left MX, lower right R180.
+set channel 20.16
+set spine   359.10
 set chan0 [find_macro u_chan0]
 set chan_width  [expr {[[$chan0 getMaster] getWidth] / double($dbu)}]
 set chan_height [expr {[[$chan0 getMaster] getHeight] / double($dbu)}]
-set left_left    [expr {$die_left + $margin}]
-set right_left   [expr {$die_right - $margin - $chan_width}]
-set lower_bottom [expr {$die_bottom + $margin}]
-set upper_bottom [expr {$die_top - $margin - $chan_height}]
+set centre_x [expr {($die_left + $die_right) / 2.0}]
+set centre_y [expr {($die_bottom + $die_top) / 2.0}]
+set left_left    [expr {$centre_x - $channel / 2.0 - $chan_width}]
+set right_left   [expr {$centre_x + $channel / 2.0}]
+set lower_bottom [expr {$centre_y - $spine / 2.0 - $chan_height}]
+set upper_bottom [expr {$centre_y + $spine / 2.0}]
 
 place $chan0                 $left_left  $upper_bottom R0
 place [find_macro u_chan1]   $right_left $upper_bottom MY
@@ -69,11 +72,12 @@ place [find_macro u_chan3]   $right_left $lower_bottom R180
 # Spine SRAMs
 # ---------------------------------------------------------------------------
 # Both SRAMs stand on the spine's south edge, one row above the lower
-# partitions, turned MX so that their pins face north into the spine. Each
-# keeps 60 um from its die edge for the port registers: the calibration
-# table at the west end beside the mapper, the point FIFO at the east end
-# beside the stream output.
-set edge_room    60.0
+# partitions, turned MX so that their pins face north into the spine: the
+# calibration table at the west end beside the mapper, the point FIFO at the
+# east end beside the stream output. Each keeps 110 um from its die edge,
+# because the port registers fill a 90 um strip along each pin span, about
+# 6,000 um2 in the west and 10,700 um2 in the east.
+set edge_room 110.0
 set spine_bottom [expr {ceil(($lower_bottom + $chan_height + $row_height) / $row_height) * $row_height}]
 
 set table [find_macro u_cal_table/*]

@@ -12,10 +12,10 @@ import re
 # ---------------------------------------------------------------------------
 # Outline, pins and grid
 # ---------------------------------------------------------------------------
-WIDTH         = 1349.76
-HEIGHT        = 899.64
+WIDTH         = 1294.08
+HEIGHT        = 865.62
 PIN_PITCH     = 0.96
-CLOCK_FROM_EAST = 110.0
+CLOCK_FROM_EAST = 174.24
 PIN_WIDTH     = 0.26
 PIN_DEPTH     = 0.52
 STRAP_WIDTH   = 4.00

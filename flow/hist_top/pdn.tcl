@@ -19,11 +19,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # TopMetal2 straps cross the whole die and are the top's supply pins.
 # TopMetal1 straps stand in the spine and reach the rails through stacked
-# vias. Each net gets one strap of each layer every 75.6 um.
+# vias. Each net gets one strap of each layer every 75.6 um. The TopMetal1
+# offset puts the channel midway between two spine straps: at 20 um a VSS
+# strap fell inside the 20.16 um channel and pdngen dropped the VDD channel
+# strap beside it.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 75.60 -spacing 33.80 -offset 20.00
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 75.60 -spacing 33.80 -offset 38.90
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.00 -pitch 75.60 -spacing 27.80 -offset 20.00 \
   -extend_to_boundary
 
