@@ -29,7 +29,7 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   NUM_CORES=$(TOP_CORES)
 TOP_ORFS = $(call top_orfs,$(TOP_BUILD))
 
-.PHONY: top-views top-synth top-floorplan top-place top-place-check top-place-timing top-check top-port-report
+.PHONY: top-views top-synth top-floorplan top-place top-place-check top-place-timing top-grt-timing top-check top-port-report
 .PHONY: top-image top-early top-ci top-clean
 .PHONY: top-cts top-grt top-route top-final top-eco top-abstract top-backend top-clock-report top-layout-image top-signoff
 
@@ -61,6 +61,7 @@ top-cts:
 
 top-grt:
 	$(TOP_ORFS) do-5_1_grt
+	$(MAKE) --no-print-directory top-grt-timing
 
 top-route:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -126,13 +127,17 @@ top-port-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/hist_top/port_report.tcl) \
 	  RUN_LOG_NAME_STEM=3_9_port_registers
 
-# Slow-corner timing of the placed top, with the sign-off derates and
-# uncertainty of its constraints.
+# Slow-corner timing of the placed top, and of the global routed top in
+# top-grt, with the sign-off derates and uncertainty of its constraints.
 TOP_PLACE_TIMING = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/hist_top/place_timing.tcl) \
   RUN_LOG_NAME_STEM=3_7_place_timing
 
 top-place-timing:
 	$(TOP_PLACE_TIMING)
+
+top-grt-timing:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/hist_top/place_timing.tcl) \
+	  RUN_LOG_NAME_STEM=5_1_grt_timing TOP_TIMING_STAGE=5_1_grt
 
 # Picture of the placed top for the run records
 top-image:

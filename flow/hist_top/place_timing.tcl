@@ -6,17 +6,27 @@
 # slow Liberty only, scan_en and test_mode held at 0, placement parasitics.
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+# The global routed database is timed in the same way, on its routes and
+# its built clock tree.
+set stage [expr {[info exists ::env(TOP_TIMING_STAGE)] ? $::env(TOP_TIMING_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 
 set ::env(SIGNOFF_MODE) func
+# On a built tree the port budgets count from the mean clock arrival, which
+# the sign-off SDC procedures measure only when told that the tree exists.
+set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc $root/constraints/hist_top.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "3_place"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 
-set report $::env(REPORTS_DIR)/3_place_timing.rpt
+set report $::env(REPORTS_DIR)/${stage}_timing.rpt
 report_tns > $report
 report_wns >> $report
 report_worst_slack -max >> $report
