@@ -35,3 +35,6 @@ hist_chan_signoff_branches,partition,signoff,0.333,0.00,0.051,0,0,271030,nine br
 hist_top_signoff_splitroot,top,signoff,0.236,0.00,0.087,0,1,268410,reset synchronizer delay cells; ECO router left clknet_0_clk in two pieces; LVS open
 hist_top_signoff_final,top,signoff,0.234,0.00,0.087,0,0,268413,split nets routed again; SIGNOFF OPEN on the mutant bar only; flat hold +0.049 ns
 hist_release_rebuild,top,signoff,0.234,0.00,0.087,0,0,268413,make signoff on a clean clone; both DEFs equal to the working build; partition PASS and top OPEN on mutants
+hist_top_floorplan_old,top,place,0.45,0.00,-0.31,0.098,,237256,old die 2739.52 x 2179.28 um from the planned partition; top-check fails on the 131.36 um channel and 428.04 um spine; 283 of 287 ports over 100 um from their registers
+hist_top_floorplan_place,top,place,0.49,0.00,-0.32,0.117,,240085,die 2628.32 x 2110.34 um from the hardened partition; channel 20.16 um and spine 359.10 um; port register strips and pin bands; 71 of 287 ports over 100 um; top-check clean
+hist_top_floorplan_grt,top,grt,0.08,0.00,0.32,0,,270652,new die after CTS and global route; no overflow on any layer; slow corner with flow extraction; fast hold not run
