@@ -191,7 +191,9 @@ refreshed with it.
 No SoC routing may cross the block, because the block uses TopMetal1 for
 signals and TopMetal2 for power. All signal pins sit on the west and east
 edges, within the height of the spine, and the north and south edges have
-none (section 12.2). Inside the block the channels between the partitions
+none (section 12.2). Within each span the TDC lanes, the encoder, the
+AXI4-Lite slave and the point stream each take a band of their own, beside
+the strip that holds their port registers. Inside the block the channels between the partitions
 hold no cells and carry no signal; the specification allows at most 40 um.
 Each SRAM has a 10 um halo on its pin side and, in the spine, 5 um on its
 other sides.
