@@ -582,6 +582,14 @@ Odd ``u_mem1`` with halo         R270          1,109.99 to 1,349.76  239.77
 The SRAMs span y = 204.15 um to 889.64 um, and the south strip is 194.15 um
 high.
 
+At R270 the pin column of ``u_mem1`` runs in the opposite order to that of
+``u_mem0``, so a write data bit enters the two SRAMs of a bank at opposite
+ends of the channel. The mirror image of ``u_mem0`` (MXR90) has its pins on
+the west edge in the same order. It was tried twice and raised the global
+routing overflow over the even bank's inner SRAM and lost setup slack on
+that SRAM's write data, so ``u_mem1`` stays at R270 (run record *Partition
+grid on Metal5*).
+
 The partition has 185 pins with six filter taps and 201 with eight. They sit
 in one span on the south edge, from 10 um to 210 um from the east corner.
 Pins alternate between Metal2 and Metal4, each layer on a 1.92 um pitch, so
@@ -665,8 +673,10 @@ confirmed by the sign-off IR-drop check.
      - Grid
      - IR drop
    * - Partition
-     - Metal1 rails on every row. TopMetal1 vertical straps, 3.2 um wide at a
-       60 um pitch, which are the supply pins. No Metal5 straps (see below).
+     - Metal1 rails on every row. Metal5 horizontal straps, 1.6 um wide, one
+       pair of VDD and VSS every 151.2 um (40 rows), each strap centred
+       between two rails. TopMetal1 vertical straps, 3.2 um wide at a 60 um
+       pitch, which are the supply pins.
      - 2.0%
    * - Top
      - Metal1 rails in the spine. TopMetal1 vertical straps in the spine,
@@ -677,13 +687,26 @@ confirmed by the sign-off IR-drop check.
        partitions' TopMetal1 pins where they cross.
      - 1.0%
 
-The partition grid was planned with Metal5 horizontal straps as well. With
-them the grid generator left the Metal1 rails near each Metal5 strap without
-a via to TopMetal1 (PDN-0179), so the partition connects its rails to
-TopMetal1 directly, and Metal5 stays free for signals. The channel straps of
-the top join the spine's grid to the TopMetal2 straps over the partitions,
-which would otherwise form three separate pieces, because no TopMetal2 strap
-crosses a spine edge.
+In the partition, Metal5 runs parallel to the rails. The grid generator
+gives a rail no via stack to TopMetal1 where a Metal5 strap of either net
+lies over it at the crossing, and it then stops on the unconnected rails
+(PDN-0179). Each Metal5 strap is therefore centred between two rails, clear
+of their via landings. The rails reach TopMetal1 directly through stacked
+vias, and the Metal5 straps join every TopMetal1 strap that they cross. The
+Metal5 straps stop at the SRAMs, so Metal5 over the SRAMs stays free for the
+nets that cross them. They are narrow and far apart because those nets
+continue on Metal5 into the bank channels and the readout band. Straps
+2.4 um wide at a 75.6 um pitch took 5.2% of the Metal5 routing resources,
+and that run ended global routing 0.09 ns short of setup in the matched
+filter. The grid as built takes 1.9% (run record *Partition grid on
+Metal5*). The
+TopMetal1 straps keep their centres at least 4.7 um from every SRAM edge,
+because a strap across an edge had no room for the vias to the SRAM supply
+pins below it (PDN-0110).
+
+The channel straps of the top join the spine's grid to the TopMetal2 straps
+over the partitions, which would otherwise form three separate pieces,
+because no TopMetal2 strap crosses a spine edge.
 
 The partitions route signals on Metal1 to Metal5 and the top up to
 TopMetal1. TopMetal2 carries only power. The SRAM supply pins are Metal4

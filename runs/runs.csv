@@ -35,3 +35,9 @@ hist_chan_signoff_branches,partition,signoff,0.333,0.00,0.051,0,0,271030,nine br
 hist_top_signoff_splitroot,top,signoff,0.236,0.00,0.087,0,1,268410,reset synchronizer delay cells; ECO router left clknet_0_clk in two pieces; LVS open
 hist_top_signoff_final,top,signoff,0.234,0.00,0.087,0,0,268413,split nets routed again; SIGNOFF OPEN on the mutant bar only; flat hold +0.049 ns
 hist_release_rebuild,top,signoff,0.234,0.00,0.087,0,0,268413,make signoff on a clean clone; both DEFs equal to the working build; partition PASS and top OPEN on mutants
+hist_chan_grid_base,partition,grt,0.275,0.00,0.122,0,,269596,committed grid of Metal1 and TopMetal1; 40 PDN-0110 at one TopMetal1 strap over an SRAM edge; 15 extra router iterations
+hist_chan_grid_wide,partition,grt,-0.091,-0.090,0.122,0,,,Metal5 straps 2.4 um every 75.6 um between rails; Metal5 resources -5.2%; wire +3.2%; filter path short
+hist_chan_grid_mirror,partition,grt,0.082,0.00,0.101,0,,,u_mem1 at MXR90 on the committed grid; 26 extra router iterations; overflow over the even inner SRAM
+hist_chan_grid_wide_mirror,partition,grt,-0.694,-4.997,-0.011,0,,,wide Metal5 straps and u_mem1 at MXR90; even bank write data into the turned SRAM
+hist_chan_grid_narrow,partition,grt,0.147,0.00,0.109,0,,,Metal5 straps 1.6 um every 151.2 um to the die edge; 8 Metal5 supply pins fail the floorplan check
+hist_chan_grid_m5,partition,grt,0.147,0.00,0.109,0,,273535,Metal5 straps 1.6 um every 151.2 um between rails; Metal5 resources -1.9%; R270 kept; place and floorplan checks clean
