@@ -38,3 +38,9 @@ hist_release_rebuild,top,signoff,0.234,0.00,0.087,0,0,268413,make signoff on a c
 hist_top_floorplan_old,top,place,0.45,0.00,-0.31,0.098,,237256,old die 2739.52 x 2179.28 um from the planned partition; top-check fails on the 131.36 um channel and 428.04 um spine; 283 of 287 ports over 100 um from their registers
 hist_top_floorplan_place,top,place,0.49,0.00,-0.32,0.117,,240085,die 2628.32 x 2110.34 um from the hardened partition; channel 20.16 um and spine 359.10 um; port register strips and pin bands; 71 of 287 ports over 100 um; top-check clean
 hist_top_floorplan_grt,top,grt,0.08,0.00,0.32,0,,270652,new die after CTS and global route; no overflow on any layer; slow corner with flow extraction; fast hold not run
+hist_chan_grid_base,partition,grt,0.275,0.00,0.122,0,,269596,committed grid of Metal1 and TopMetal1; 40 PDN-0110 at one TopMetal1 strap over an SRAM edge; 15 extra router iterations
+hist_chan_grid_wide,partition,grt,-0.091,-0.090,0.122,0,,,Metal5 straps 2.4 um every 75.6 um between rails; Metal5 resources -5.2%; wire +3.2%; filter path short
+hist_chan_grid_mirror,partition,grt,0.082,0.00,0.101,0,,,u_mem1 at MXR90 on the committed grid; 26 extra router iterations; overflow over the even inner SRAM
+hist_chan_grid_wide_mirror,partition,grt,-0.694,-4.997,-0.011,0,,,wide Metal5 straps and u_mem1 at MXR90; even bank write data into the turned SRAM
+hist_chan_grid_narrow,partition,grt,0.147,0.00,0.109,0,,,Metal5 straps 1.6 um every 151.2 um to the die edge; 8 Metal5 supply pins fail the floorplan check
+hist_chan_grid_m5,partition,grt,0.147,0.00,0.109,0,,273535,Metal5 straps 1.6 um every 151.2 um between rails; Metal5 resources -1.9%; R270 kept; place and floorplan checks clean
