@@ -590,11 +590,13 @@ routing overflow over the even bank's inner SRAM and lost setup slack on
 that SRAM's write data, so ``u_mem1`` stays at R270 (run record *Partition
 grid on Metal5*).
 
-The partition has 185 pins with six filter taps and 201 with eight. They sit
-in one span on the south edge, from 10 um to 210 um from the east corner.
-Pins alternate between Metal2 and Metal4, each layer on a 1.92 um pitch, so
-adjacent pins are 0.96 um apart and 201 pins take 193 um. The clock pin is in
-the middle of the span, 110 um from the east corner.
+The partition has 185 pins with six filter taps and 201 with eight. The pin
+placer is given a span of 300 um on the south edge, from 20 um to 320 um from
+the east corner, with the clock pin held to its middle. Pins alternate
+between Metal2 and Metal4, each layer on a 1.92 um pitch, so adjacent pins
+are 0.96 um apart and 201 pins take 193 um. In the hardened partition the
+pins lie from 86.02 um to 319.30 um from the east corner and the clock pin
+174.24 um from it.
 
 10.3 Top level
 --------------
@@ -978,12 +980,19 @@ cover the rest, as given in the following table.
        12.3.
    * - Hold-buffer area (``hold-area``)
      - Hold buffers under 10% of the standard-cell area at each level.
-   * - Idle power (``idle-power-chan``, ``idle-power-top``)
+   * - Idle power (``idle-power-chan``, ``idle-power``)
      - Idle standard-cell power at most 15% of full load, from sign-off power
        runs of the ``workload`` and ``idle`` runs on the final netlist.
-   * - Floorplan check (``chan-check``, in CI)
+   * - Floorplan check (``chan-check``, in CI, and ``top-check``)
      - Utilization, outline, SRAM orientation and halos, pin edges, chains
        and routing layers of the placed partition as in sections 10 and 11.
+       On the placed top, the channel between every pair of adjacent
+       partitions (at most 40 um), the spine height and the distance of each
+       partition clock pin from the die centre, as in section 10.3.
+   * - Port registers (``top-port-report``)
+     - Lists the distance from every top port to its first or last register
+       on the placed top. Ports more than 100 um away are listed with their
+       group (section 10.3).
 
 The results of these scripts and of the sign-off runs stand in the run
 records, and each miss stands in the list of open items with its figure.
