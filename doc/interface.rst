@@ -136,6 +136,10 @@ Bits that the table does not list read 0. Counters are 32 bits and wrap. A write
 after its write response is accepted. Out-of-range ``COLUMNS`` values are
 stored as written and used clamped to 2 to 1022.
 
+While ``s_axil_rvalid`` is low, ``s_axil_rdata`` and ``s_axil_rresp`` hold
+the last read response, and while ``s_axil_bvalid`` is low, ``s_axil_bresp``
+holds the last write response. An AXI reset sets them to 0.
+
 4. Point record
 ===============
 
@@ -156,6 +160,9 @@ Bits    Field      Meaning
 A column's records leave in channel order and rank order, as one AXI4-Stream
 packet closed by ``m_axis_tlast``. Columns leave in close order. A column
 without any record sends no packet.
+
+While ``m_axis_tvalid`` is low, ``m_axis_tdata`` and ``m_axis_tlast`` hold
+the last record sent. A core reset sets both to 0.
 
 5. Requests that meet
 =====================

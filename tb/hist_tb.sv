@@ -796,6 +796,7 @@ module hist_tb;
   longint last_b_cycle   = NEVER;
   longint last_r_cycle   = NEVER;
   bit     axi_abort      = 1'b0;
+  bit     axi_hold_known = 1'b0;
 
   function automatic void axi_monitor_reset();
     axi_aw_count  = 0;
@@ -805,6 +806,7 @@ module hist_tb;
     axi_r_count   = 0;
     axi_b_stalled = 1'b0;
     axi_r_stalled = 1'b0;
+    axi_hold_known = 1'b0;
   endfunction
 
   // Values just before a clk_axi rising edge
@@ -826,6 +828,10 @@ module hist_tb;
       fail("write response changed before s_axil_bready");
     if (axi_r_stalled && (!s_axil_rvalid || s_axil_rresp != axi_r_last_resp || s_axil_rdata != axi_r_last_data))
       fail("read response changed before s_axil_rready");
+    if (axi_hold_known && !s_axil_bvalid && s_axil_bresp != axi_b_last_resp)
+      fail("s_axil_bresp changed while s_axil_bvalid is low (interface 3)");
+    if (axi_hold_known && !s_axil_rvalid && (s_axil_rresp != axi_r_last_resp || s_axil_rdata != axi_r_last_data))
+      fail("s_axil_rdata or rresp changed while s_axil_rvalid is low (interface 3)");
 
     if (s_axil_awvalid && s_axil_awready) begin
       axi_aw_count++;
@@ -852,6 +858,7 @@ module hist_tb;
     axi_b_last_resp = s_axil_bresp;
     axi_r_last_resp = s_axil_rresp;
     axi_r_last_data = s_axil_rdata;
+    axi_hold_known  = 1'b1;
   endfunction
 
   // =========================================================================
@@ -1068,6 +1075,9 @@ module hist_tb;
         if (!tvalid_now || tdata_now != stream_last_data || tlast_now != stream_last_tlast)
           fail("m_axis_tvalid, tdata or tlast changed while stalled");
       end
+      if (!tvalid_now && core_reset_end != NEVER && (tdata_now != stream_last_data || tlast_now != stream_last_tlast)
+          && !(tdata_now == '0 && !tlast_now && (core_port_reset || cycle < core_reset_end + 3)))
+        fail("m_axis_tdata or tlast changed while m_axis_tvalid is low (interface 4)");
       if (tvalid_now && expected.size() == 0)
         fail($sformatf("m_axis_tvalid high with no closed column waiting: %s", record_text(tdata_now)));
       else if (tvalid_now && m_axis_tready)
