@@ -33,7 +33,7 @@ verify:
 
 test: ci
 
-ci: verify model-test reset-xsim split-nets-cases chan-ci ci-scan top-ci
+ci: verify model-test reset-xsim masking-checks split-nets-cases chan-ci ci-scan top-ci
 
 # Scan chains of the placed partition
 ci-scan: chan-ci

@@ -893,6 +893,13 @@ cover the rest, as given in the following table.
    * - Four-state reset simulation (``reset-xsim``)
      - After both resets, no control output is unknown and no data output is
        unknown while its valid is high (Icarus).
+   * - Masking checks (``masking-checks``, in CI)
+     - Every testbench run passes with checkers bound into the design: a bank
+       SRAM read at the edge of a write to its word is forwarded over, a bank's
+       drain term of ``st_busy`` is always covered by the other bank or the
+       readout, the second peak is valid only after a load since reset, and
+       the table read register equals an always-open gate's wherever it is
+       used (Verilator).
    * - Flat timing (``flat-timing``)
      - No setup or hold violation across both levels, at the slow and fast
        corners, in modes ``func`` and ``shift``, with the extracted

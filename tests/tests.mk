@@ -1,5 +1,5 @@
 # ===========================================================================
-# tests.mk : reset and scan shift simulations
+# tests.mk : reset, masking and scan shift simulations
 # ===========================================================================
 
 PYTHON       ?= python3
@@ -9,11 +9,17 @@ SCAN_TOP_ODB ?= build/hist_top/results/6_final.odb
 SCAN_ARGS    ?=
 SCAN_WORK    := build/own_checks/scan_shift
 
-.PHONY: reset-xsim scan-shift scan-shift-top split-nets-cases
+.PHONY: reset-xsim masking-checks scan-shift scan-shift-top split-nets-cases
 
 # Four-state reset simulation of the RTL (Icarus)
 reset-xsim:
 	$(PYTHON) scripts/reset_xsim.py $(XSIM_ARGS)
+
+# Every bench run with the masking checks bound into the RTL (Verilator)
+MASKING_ARGS ?=
+
+masking-checks:
+	$(PYTHON) scripts/masking_checks.py --jobs $(CORES) $(MASKING_ARGS)
 
 # Both chains of the partition, from its routed database (Verilator)
 scan-shift:
