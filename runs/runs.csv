@@ -35,3 +35,5 @@ hist_chan_signoff_branches,partition,signoff,0.333,0.00,0.051,0,0,271030,nine br
 hist_top_signoff_splitroot,top,signoff,0.236,0.00,0.087,0,1,268410,reset synchronizer delay cells; ECO router left clknet_0_clk in two pieces; LVS open
 hist_top_signoff_final,top,signoff,0.234,0.00,0.087,0,0,268413,split nets routed again; SIGNOFF OPEN on the mutant bar only; flat hold +0.049 ns
 hist_release_rebuild,top,signoff,0.234,0.00,0.087,0,0,268413,make signoff on a clean clone; both DEFs equal to the working build; partition PASS and top OPEN on mutants
+hist_top_mutants_patience12,top,mutants,,,,,,,patience = 12 in a run-time copy on the previous bench; the same five of the all draw undecided; 25 of 30 and 16 of 20 caught; 479 s
+hist_top_mutants_holdchecks,top,mutants,,,,,,,bench checks outputs held while not valid; 25 of 30 and 17 of 20 caught (control 91 now caught); masking checks pass on all ten runs
