@@ -44,3 +44,5 @@ hist_chan_grid_mirror,partition,grt,0.082,0.00,0.101,0,,,u_mem1 at MXR90 on the 
 hist_chan_grid_wide_mirror,partition,grt,-0.694,-4.997,-0.011,0,,,wide Metal5 straps and u_mem1 at MXR90; even bank write data into the turned SRAM
 hist_chan_grid_narrow,partition,grt,0.147,0.00,0.109,0,,,Metal5 straps 1.6 um every 151.2 um to the die edge; 8 Metal5 supply pins fail the floorplan check
 hist_chan_grid_m5,partition,grt,0.147,0.00,0.109,0,,273535,Metal5 straps 1.6 um every 151.2 um between rails; Metal5 resources -1.9%; R270 kept; place and floorplan checks clean
+hist_top_mutants_patience12,top,mutants,,,,,,,patience = 12 in a run-time copy on the previous bench; the same five of the all draw undecided; 25 of 30 and 16 of 20 caught; 479 s
+hist_top_mutants_holdchecks,top,mutants,,,,,,,bench checks outputs held while not valid; 25 of 30 and 17 of 20 caught (control 91 now caught); masking checks pass on all ten runs
