@@ -6,7 +6,7 @@
 # 6_final with extracted parasitics. Latencies in ns, without derates, over
 # every flop and SRAM clock pin.
 
-set hist_chan_latency(slow,min)   1.223
-set hist_chan_latency(slow,max)   1.463
-set hist_chan_latency(fast,min)   0.537
-set hist_chan_latency(fast,max)   0.714
+set hist_chan_latency(slow,min)   1.157
+set hist_chan_latency(slow,max)   1.432
+set hist_chan_latency(fast,min)   0.507
+set hist_chan_latency(fast,max)   0.693
