@@ -62,7 +62,8 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the reference model's tests, the four-state reset simulation, the
-bad-input cases of the ECO's split net finder, the partition flow through
+bad-input cases of the ECO's split net finder, the masking checks that
+stand in for the top's undecided mutants, the partition flow through
 placement with its place and floorplan checks and scan shift, and the early
 sign-off of both levels.
 Other targets:
@@ -76,9 +77,12 @@ Other targets:
 | `make chan-eco`, `make top-eco` | the scripted ECO on a level's routed database |
 | `make chan-signoff`, `make top-signoff` | whole sign-off of a level |
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, then sign-off and the checks below (about 90 minutes) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff` |
-| `make flat-timing`, `make clock-report`, `make hold-area`, `make idle-power` | the project's own checks of the targets that sign-off does not measure |
-| `make reset-xsim`, `make scan-shift-top` | four-state reset simulation, scan shift through all ten chains |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff`, with a manifest of sizes, checksums and commits |
+| `make flat-timing`, `make clock-report`, `make hold-area`, `make idle-power` | the project's own checks of the targets that sign-off does not measure, read from `build/handoff` |
+| `make top-check`, `make top-port-report` | the top's floorplan check (channels, spine, clock pin distances) and the distance from every port to its register |
+| `make reset-xsim`, `make scan-shift-top`, `make masking-checks` | four-state reset simulation, scan shift through all ten chains, checkers bound into the RTL for the undecided mutants |
+| `make figures` | the generated tables of the clock distribution, hold closure, idle power and integration documents |
+| `make reports-cases` | the bad-input cases of the project's own checks |
 
 ## Tools
 
@@ -98,6 +102,6 @@ signed off. `rumur` (Debian package) runs the Murphi models.
 | `constraints/` | SDC by level and mode, partition clock budget |
 | `flow/` | flow settings and the project's own Tcl stages per level |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, clock distribution, hold closure and idle power reports |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/`, `tests/` | the project's own checks and their inputs |
