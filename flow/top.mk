@@ -100,10 +100,17 @@ top-abstract:
 # Clock arrival at every partition pin and top SRAM, and per branch, at
 # both corners of any saved stage.
 TOP_CLOCK_STAGE ?= 4_cts
+# One session for each corner: with both loaded, the generated clk_axi
+# took the fast corner's latency up to its gate on its early side at the
+# slow corner, which put the whole AXI branch 0.35 ns ahead of its own late
+# arrivals.
 top-clock-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/hist_top/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=$(TOP_CLOCK_STAGE)_clock_report_fast \
+	  TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE) CORNERS=fast
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/hist_top/clock_report.tcl) \
 	  RUN_LOG_NAME_STEM=$(TOP_CLOCK_STAGE)_clock_report \
-	  TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE)
+	  TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE) CORNERS=slow
 
 # Unconstrained endpoints, unmatched constraints in either mode, illegal
 # macros and open supplies on the placed top.

@@ -94,8 +94,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
-      puts [format "SRAM %-34s slow %.3f ns, fast %.3f ns" [$iterm getName] \
-        [clock_arrival $iterm slow max] [clock_arrival $iterm fast max]]
+      foreach corner $::env(CORNERS) {
+        puts [format "SRAM %-34s %-4s %.3f ns" [$iterm getName] $corner [clock_arrival $iterm $corner max]]
+      }
     }
   }
 }
@@ -113,6 +114,10 @@ puts [format "Largest clock transition at a register clock pin: %.3f ns" $slew]
 # The specification's clock targets apply at the slow corner. The partition
 # share comes from its budget, so the figures estimate the flat tree.
 set failures 0
+if {![info exists insertion(slow)]} {
+  puts "clock_report: no verdict, the slow corner is not loaded ($origin)"
+  exit 0
+}
 if {$insertion(slow) > 5.1} {
   puts [format "FAIL: insertion %.3f ns over 5.1 ns" $insertion(slow)]
   incr failures
