@@ -7,6 +7,6 @@
 # every flop and SRAM clock pin.
 
 set hist_chan_latency(slow,min)   1.157
-set hist_chan_latency(slow,max)   1.432
+set hist_chan_latency(slow,max)   1.431
 set hist_chan_latency(fast,min)   0.507
-set hist_chan_latency(fast,max)   0.693
+set hist_chan_latency(fast,max)   0.692

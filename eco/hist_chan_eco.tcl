@@ -71,5 +71,6 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 # as in the flow: one left far from its pin took A_DIN[7] to 0.601 ns of
 # transition against the pin's 0.595 ns.
 source [file join [file dirname [info script]] ../flow/common/sram_drivers.tcl]
+source [file join [file dirname [info script]] ../flow/common/buffer_detours.tcl]
 
 source [file join [file dirname [info script]] eco_close.tcl]
