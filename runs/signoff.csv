@@ -7,18 +7,18 @@ hist_chan,bench_idle_start_ns,6447
 hist_chan,bench_photons_per_cycle,4
 hist_chan,bench_sustained_end_ns,108245
 hist_chan,bench_sustained_start_ns,7673
-hist_chan,cell_area_um2,271030
+hist_chan,cell_area_um2,274562
 hist_chan,core_area_um2,1.09245e+06
 hist_chan,die_area_um2,1.12018e+06
 hist_chan,excepted_endpoints,0
 hist_chan,exceptions,2
-hist_chan,hold_slack_ns,0.050656
+hist_chan,hold_slack_ns,0.07518
 hist_chan,period_ns,8.7
-hist_chan,power_mw,40.617
-hist_chan,setup_slack_ns,0.333105
+hist_chan,power_mw,40.4457
+hist_chan,setup_slack_ns,0.005802
 hist_chan,synth_cells,16063
 hist_chan,timed_endpoints,9678
-hist_chan,wire_length_um,1.07255e+06
+hist_chan,wire_length_um,1.10436e+06
 hist_top,bench_close_latency_cycles,542
 hist_top,bench_early_end_close_latency_cycles,541
 hist_top,bench_edge_close_latency_cycles,542
