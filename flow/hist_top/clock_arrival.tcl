@@ -4,14 +4,15 @@
 
 # Clock sinks below a net, through the buffers and delay cells of the tree,
 # as a list of database pins. The tree builder's dummy loads, buffers with
-# an open output, are left out.
+# an open output, and antenna diodes that routing repair put on a clock net
+# are left out.
 proc branch_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master getType] eq "CORE_ANTENNACELL"} {
       continue
     }
-    set master [[$iterm getInst] getMaster]
     if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
       set output [[[$iterm getInst] findITerm X] getNet]
       if {$output ne "NULL"} {
@@ -73,26 +74,65 @@ proc clock_branches {} {
 # Latest or earliest arrival of the rising clock edge at a database pin,
 # in ns at one corner. The search runs first, because path iterators see
 # only arrivals that it has found.
+#
+# With both corners in one session, a generated clock starts at its source
+# pin with the slow corner's latest arrival at both corners and with the
+# fast corner's earliest at both, so the AXI branch read 0.37 ns late at the
+# fast corner and 0.37 ns early as the slow minimum. Such an arrival is
+# moved by the difference between the two, which is the error when, as in
+# the clock reports, derates are unset.
 proc clock_arrival {iterm corner side} {
   set pin    [sta::find_pin [$iterm getName]]
   set vertex [lindex [$pin vertices] 0]
   set paths  [$vertex path_iterator rise $side]
   set found  ""
+  set source ""
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] || $path_corner ne $corner} {
+    if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\) clk_src (\S+)} [$path tag] -> path_corner path_source] ||
+        $path_corner ne $corner} {
       continue
     }
     set time [sta::time_sta_ui [$path arrival]]
     if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
-      set found $time
+      set found  $time
+      set source $path_source
     }
   }
   $paths finish
   if {$found eq ""} {
     error "no propagated clock at [$iterm getName] at corner $corner"
   }
+  set source_pin [sta::find_pin $source]
+  if {$source_pin ne "NULL" && $source_pin ne "" && ![$source_pin is_top_level_port]} {
+    set window [source_window $source_pin]
+    if {$corner eq "fast" && $side eq "max"} {
+      set found [expr {$found - $window}]
+    } elseif {$corner eq "slow" && $side eq "min"} {
+      set found [expr {$found + $window}]
+    }
+  }
   return $found
+}
+
+# Latest less earliest arrival of a generated clock at its source pin
+proc source_window {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set late  -1e9
+  set early 1e9
+  foreach side {max min} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[string match "*(clock prop)*" [$path tag]]} {
+        set time [sta::time_sta_ui [$path arrival]]
+        set late  [expr {max($late, $time)}]
+        set early [expr {min($early, $time)}]
+      }
+    }
+    $paths finish
+  }
+  return [expr {$late - $early}]
 }
 
 # Mean late arrival over a list of database pins

@@ -33,13 +33,24 @@ sta::worst_slack_cmd max
 # Sinks by branch
 # ---------------------------------------------------------------------------
 # A partition pin stands for its flops and SRAMs: its arrival plus the
-# budget's minimum and maximum latency.
+# budget's minimum and maximum latency. Each top row gives its mean less
+# the partitions' mean flop arrival, which is the partition pin arrival
+# plus the budget's mean latency.
 puts "Clock arrival from the clk port, $origin, ns"
-puts [format "%-6s %-9s %-5s %6s %8s %8s %8s %8s" corner branch kind sinks min mean max spread]
+puts [format "%-6s %-9s %-5s %6s %8s %8s %8s %8s %8s" corner branch kind sinks min mean max spread offset]
 foreach corner $::env(CORNERS) {
   set low  1e9
   set high -1e9
   set branches [clock_branches]
+  set chan_pins {}
+  foreach branch [dict keys $branches] {
+    if {[string match chan* $branch]} {
+      lappend chan_pins [dict get $branches $branch]
+    }
+  }
+  set target [expr {[mean_arrival $chan_pins $corner] +
+    ($hist_chan_latency($corner,min) + $hist_chan_latency($corner,max)) / 2}]
+  puts [format "%-6s partition flops at %.3f ns mean" $corner $target]
   foreach branch [lsort [dict keys $branches]] {
     set root [dict get $branches $branch]
     if {[string match chan* $branch]} {
@@ -69,15 +80,18 @@ foreach corner $::env(CORNERS) {
         set last  [expr {max($last, $late)}]
         set sum   [expr {$sum + $late}]
       }
+      set offset ""
       if {$kind eq "pin"} {
         set kind flops
         set pin_arrival [clock_arrival [lindex $iterms 0] $corner max]
-        puts [format "%-6s %-9s %-5s %6s %8s %8.3f %8s %8s" $corner $branch pin 1 "" $pin_arrival "" ""]
+        puts [format "%-6s %-9s %-5s %6s %8s %8.3f %8s %8s %8s" $corner $branch pin 1 "" $pin_arrival "" "" ""]
+      } else {
+        set offset [format %+.3f [expr {$sum / [llength $iterms] - $target}]]
       }
       set low  [expr {min($low, $first)}]
       set high [expr {max($high, $last)}]
-      puts [format "%-6s %-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $corner $branch $kind [llength $iterms] \
-        $first [expr {$sum / [llength $iterms]}] $last [expr {$last - $first}]]
+      puts [format "%-6s %-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f %8s" $corner $branch $kind [llength $iterms] \
+        $first [expr {$sum / [llength $iterms]}] $last [expr {$last - $first}] $offset]
     }
   }
   puts [format "%-6s insertion %.3f ns, skew %.3f ns over every sink" $corner $high [expr {$high - $low}]]
