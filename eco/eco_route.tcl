@@ -16,6 +16,19 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_report.tcl]
 
 # ---------------------------------------------------------------------------
+# Routed clock nets held
+# ---------------------------------------------------------------------------
+# The detailed router reads the wires of the double-width trunk nets at the
+# default width and rewrote every one of them in the ECO, rerouting
+# clknet_0_clk, which no ECO cell touches, on Metal3 in two pieces. Every
+# clock net that keeps its wire is held FIXED while the ECO routes, so the
+# router routes around it, and is given back as ROUTED before the database
+# is written. The clock nets that the ECO took up have no wire and are
+# routed as usual.
+source [file join [file dirname [info script]] clock_wires.tcl]
+puts "ECO: [llength [set_clock_wires FIXED]] routed clock nets held fixed"
+
+# ---------------------------------------------------------------------------
 # Routing and antennas
 # ---------------------------------------------------------------------------
 set route_args [list -output_drc $eco_results/6_1_eco_drc.rpt -verbose 1]
@@ -69,6 +82,7 @@ for {set round 1} {1} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas
+set_clock_wires ROUTED
 
 # ---------------------------------------------------------------------------
 # Fill and result

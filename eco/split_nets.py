@@ -134,10 +134,10 @@ def split_counts(stem):
     nets_text = text.split("\nNETS ", 1)[1].split("\nEND NETS")[0]
     for block in nets_text.split(";"):
         header = re.match(r"\s*-\s+(\S+)", block)
-        if header is None or "+ ROUTED" not in block:
+        if header is None or re.search(r"\+ (ROUTED|FIXED)\b", block) is None:
             continue
-        routing = block.split("+ ROUTED", 1)[1]
-        routing = re.split(r"\n\s*\+ (?!ROUTED)", routing)[0]
+        routing = re.split(r"\+ (?:ROUTED|FIXED)\b", block, maxsplit=1)[1]
+        routing = re.split(r"\n\s*\+ (?!ROUTED|FIXED)", routing)[0]
         name = header.group(1)
         counts[name] = net_pieces(re.split(r"\bNEW\b", routing), via_map, pins.get(name.replace("\\", ""), []))
     return counts

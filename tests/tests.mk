@@ -26,14 +26,17 @@ scan-shift-top: scan-shift
 	$(PYTHON) scripts/scan_shift.py --odb $(SCAN_TOP_ODB) --netlist $(SCAN_WORK)/$(basename $(notdir $(SCAN_ODB))).v \
 	  --top hist_top --chains 0,1,2,3,4,5,6,7,8,9 --work $(SCAN_WORK)_top $(SCAN_ARGS)
 
-# The ECO's split net finder on a net that lost one Metal4 segment, on the
-# same routing twice, on two pieces that meet in a pin, and on missing files
+# The ECO's split net finder on a net that lost one Metal4 segment, routed
+# or held fixed, on the same routing twice, on two pieces that meet in a
+# pin, and on missing files
 SPLIT_WORK := build/own_checks/split_nets
 
 split-nets-cases:
 	mkdir -p $(SPLIT_WORK)
 	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/split_net_broken $(SPLIT_WORK)/broken.txt
 	grep -qx clk_root $(SPLIT_WORK)/broken.txt
+	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/split_net_fixed $(SPLIT_WORK)/fixed.txt
+	grep -qx clk_root $(SPLIT_WORK)/fixed.txt
 	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/split_net_reference $(SPLIT_WORK)/same.txt
 	test ! -s $(SPLIT_WORK)/same.txt
 	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/split_net_pinjoin $(SPLIT_WORK)/pinjoin.txt
