@@ -779,6 +779,24 @@ which is the partition pin arrival plus the partition's mean latency. The top
 adds delay to its short branches rather than let the partitions run late,
 which keeps hold at the partition boundary and at the spine SRAMs small.
 
+The clock tree step does this from placement estimates. Extraction of the
+routed top moves the partition pins earlier and the top's branches later,
+so the balance is made again on the routed top, as an ECO pass of its own
+ahead of the hold ECO, since every branch moved changes hold. Each pass
+extracts the routed database, measures the mean arrival of every top branch
+(datapath, calibration table, ``clk_axi``, the ungated registers) and of
+each spine SRAM against the partitions' mean flop arrival at the slow
+corner, then resizes, removes or adds stages at the branch root, legalizes
+them, and routes only the nets that it touched. A branch that is late can
+only lose delay at its root. The passes repeat until every branch lies
+within 0.10 ns of the partition flops, for at most three edits, and the
+flow stops when one is still outside. Branches are sized towards 0.03 ns
+after the partition flops, because delay cells lose more of their delay at
+the fast corner than the partition's buffers do. At the fast corner each
+branch must stay on the same side of the partition flops as at the slow
+corner or within 0.10 ns of them. While an ECO routes, every clock net that
+keeps its wire is held fixed, so the router cannot move the trunk.
+
 12.3 Partition latency budget
 -----------------------------
 

@@ -72,7 +72,7 @@ CHAN_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
   NUM_CORES=$(CHAN_CORES)
 
 # $(1) ORFS command, $(2) its ECO twin, $(3) build folder, $(4) ECO folder,
-# $(5) the level's edits
+# $(5) the level's edits, $(6) folder for 6_final.* when not $(3)
 define run_eco
 	rm -rf $(4)/results
 	$(1) run RUN_SCRIPT=$(abspath eco/eco_extract.tcl) \
@@ -85,7 +85,7 @@ define run_eco
 	cp $(3)/results/6_1_fill.sdc $(4)/results/6_final.sdc
 	$(2) do-6_report do-gds
 	for view in odb def v spef sdc gds; do \
-	  cp $(4)/results/6_final.$$view $(3)/results/6_final.$$view || exit 1; \
+	  cp $(4)/results/6_final.$$view $(or $(6),$(3))/results/6_final.$$view || exit 1; \
 	done
 endef
 

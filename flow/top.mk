@@ -30,7 +30,7 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 TOP_ORFS = $(call top_orfs,$(TOP_BUILD))
 
 .PHONY: top-views top-synth top-floorplan top-place top-place-check top-place-timing top-image top-early top-ci top-clean
-.PHONY: top-cts top-grt top-route top-final top-eco top-abstract top-backend top-clock-report top-layout-image top-signoff
+.PHONY: top-cts top-grt top-route top-final top-balance top-eco top-abstract top-backend top-clock-report top-layout-image top-signoff
 
 # ---------------------------------------------------------------------------
 # Implementation
@@ -66,20 +66,52 @@ top-final:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 
-top-backend: top-cts top-grt top-route top-final top-eco
+top-backend: top-cts top-grt top-route top-final top-balance top-eco
+
+# ---------------------------------------------------------------------------
+# Clock balance on the routed top
+# ---------------------------------------------------------------------------
+# The tree step balances the top's branches against the partition budget
+# from placement estimates. This pass measures them on the extracted top
+# and resizes, removes or adds stages at each branch root, then routes the
+# changes, in rounds, until every branch is within 0.10 ns of the partition
+# flops. It works on a copy of the routed and filled database of
+# top-final, in a folder of its own, and stops with an error when the last
+# round still misses.
+TOP_BALANCE        := $(TOP_BUILD)/balance
+TOP_BALANCE_ROUNDS ?= 3
+
+TOP_BALANCE_ORFS = $(call top_orfs,$(TOP_BALANCE))
+
+top-balance:
+	rm -rf $(TOP_BALANCE)/results $(TOP_BALANCE)/logs
+	mkdir -p $(TOP_BALANCE)/results
+	cp $(TOP_BUILD)/results/6_1_fill.odb $(TOP_BUILD)/results/6_1_fill.sdc $(TOP_BALANCE)/results/
+	for round in $$(seq 1 $$(($(TOP_BALANCE_ROUNDS) + 1))); do \
+	  $(TOP_BALANCE_ORFS) run RUN_SCRIPT=$(abspath eco/eco_extract.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_balance_extract_$$round ECO_RESULTS=$(TOP_BALANCE)/results || exit 1; \
+	  $(TOP_BALANCE_ORFS) run RUN_SCRIPT=$(abspath eco/hist_top_balance.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_balance_$$round ECO_RESULTS=$(TOP_BALANCE)/results \
+	    BALANCE_ROUND=$$round BALANCE_ROUNDS=$(TOP_BALANCE_ROUNDS) || exit 1; \
+	  test -f $(TOP_BALANCE)/results/6_1_balance_done && break; \
+	  $(TOP_BALANCE_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_balance_route_$$round ECO_RESULTS=$(TOP_BALANCE)/results || exit 1; \
+	done
+	test -f $(TOP_BALANCE)/results/6_1_balance_done
 
 # ---------------------------------------------------------------------------
 # ECO on the routed top
 # ---------------------------------------------------------------------------
-# As in the partition: the ECO repairs the routed and filled database of
-# top-final, which it leaves as it is, in a folder of its own, and its
-# results then replace 6_final.*, which sign-off reads.
+# As in the partition: the ECO repairs the balanced database, which it
+# leaves as it is, in a folder of its own, and its results then replace
+# 6_final.*, which sign-off reads. Balance moves the clock arrivals, so it
+# runs first.
 TOP_ECO := $(TOP_BUILD)/eco
 
 TOP_ECO_ORFS = $(call top_orfs,$(TOP_ECO))
 
-top-eco:
-	$(call run_eco,$(TOP_ORFS),$(TOP_ECO_ORFS),$(TOP_BUILD),$(TOP_ECO),eco/hist_top_eco.tcl)
+top-eco: top-balance
+	$(call run_eco,$(TOP_BALANCE_ORFS),$(TOP_ECO_ORFS),$(TOP_BALANCE),$(TOP_ECO),eco/hist_top_eco.tcl,$(TOP_BUILD))
 
 # ---------------------------------------------------------------------------
 # Hand-off views
