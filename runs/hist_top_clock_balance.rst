@@ -14,7 +14,7 @@ budget from placement estimates. Once the top is routed and extracted, the
 partition clock pins arrive earlier and the top's branches later, so the
 top's flops ended 0.07 to 0.17 ns after the partitions' mean flop arrival
 (partition pin arrival plus the budget's mean latency, 2.278 ns) at the slow
-corner. The same offset grew the hold repair at the partition boundary.
+corner.
 
 ``eco/hist_top_balance.tcl`` is now an ECO pass of its own (``make
 top-balance``), which ``make top-eco`` runs ahead of the hold ECO and
@@ -159,19 +159,37 @@ input port loads and the reset synchronizer delay cells. The two reset
 synchronizer cells (``eco_reset_hold``, 32.7 um2) are not matched by the hold
 area script's name pattern and are outside its count in both columns.
 
+Sign-off's timing groups (``signoff run signoff/hist_top.toml --only
+timing``, the top with the partition's Liberty views) passed on both
+databases, with the figures in the following table.
+
+=========================================  ==============  ==============
+Figure                                     Without         With balance
+=========================================  ==============  ==============
+Setup slack, worst mode and corner         0.234 ns        0.272 ns
+Hold slack, slow and fast                  0.285, 0.087    0.264, 0.069
+Mean ``clk`` register arrival, slow        2.444 ns        2.333 ns
+Mean ``clk_axi`` register arrival, slow    2.400 ns        2.318 ns
+Mean ``clk`` register arrival, fast        1.061 ns        1.010 ns
+Clock skew, port skew                      0.183, 0.111    0.191, 0.141
+=========================================  ==============  ==============
+
 5. Run times
 ============
 
 With four threads, the balance pass took 2 min 13 s (two extractions of
 about 5 s, measuring sessions of 16 and 9 s, and one routing of 1 min
-37 s). The whole ``make top-eco`` took 6 min 51 s with the balance and
-5 min 18 s without it.
+37 s). The whole ``make top-eco`` took 6 min 51 s and 7 min 8 s in two runs with
+the balance, which gave the same figures, and 5 min 18 s without it.
 
 6. Not run
 ==========
 
-Sign-off and the flat timing and clock scripts were not run on the balanced
-top. The balance targets the budget's mean latency, the middle of its
+Sign-off was run on the timing groups only, and the flat timing and clock
+scripts were not run, because this build holds the partition's views and
+GDS but not its routed database. The partition ECO, which now also holds
+its clock nets fixed through ``eco/eco_route.tcl``, was not run again. The
+balance targets the budget's mean latency, the middle of its
 minimum and maximum; the flat clock report had put the partition flops at
 2.10 to 2.15 ns, ahead of that middle, so the flat offset of the top
 branches will stay larger than the 0.10 ns measured here until the budget

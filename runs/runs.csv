@@ -35,5 +35,5 @@ hist_chan_signoff_branches,partition,signoff,0.333,0.00,0.051,0,0,271030,nine br
 hist_top_signoff_splitroot,top,signoff,0.236,0.00,0.087,0,1,268410,reset synchronizer delay cells; ECO router left clknet_0_clk in two pieces; LVS open
 hist_top_signoff_final,top,signoff,0.234,0.00,0.087,0,0,268413,split nets routed again; SIGNOFF OPEN on the mutant bar only; flat hold +0.049 ns
 hist_release_rebuild,top,signoff,0.234,0.00,0.087,0,0,268413,make signoff on a clean clone; both DEFs equal to the working build; partition PASS and top OPEN on mutants
-hist_top_eco_unbalanced,top,eco,0.454,0.00,0.053,,0,268413,top ECO rerun unchanged; 493 hold cells 8050.5 um2; ECO router split clknet_0_clk again; top branches 0.07 to 0.17 ns late
-hist_top_eco_balanced,top,eco,0.464,0.00,0.066,,0,268301,clock balance pass ahead of the hold ECO; branches within 0.03 ns; 487 hold cells 7952.5 um2; clock nets held fixed; no split net
+hist_top_eco_unbalanced,top,eco,0.454,0.00,0.053,,0,268413,top ECO rerun unchanged; sign-off timing setup 0.234 hold 0.087; 493 hold cells 8050.5 um2; ECO router split clknet_0_clk again; top branches 0.07 to 0.17 ns late
+hist_top_eco_balanced,top,eco,0.464,0.00,0.066,,0,268301,clock balance pass ahead of the hold ECO; sign-off timing setup 0.272 hold 0.069; branches within 0.03 ns; 487 hold cells 7952.5 um2; clock nets held fixed; no split net
