@@ -93,12 +93,14 @@ proc set_wire_type {net type} {
   $encoder end
 }
 
-# Every clock net with a wire, which leaves out the nets that the ECO took
-# up, changed to TYPE. Returns the nets changed.
+# Clock nets with a non-default rule that keep their wire, changed to TYPE.
+# The router misreads only these, and an ordinary clock net has to stay
+# movable: held fixed, a leaf net over the pin of an ECO delay cell was left
+# shorted to the cell's input net. Returns the nets changed.
 proc set_clock_wires {type} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
       set_wire_type $net $type
       lappend nets $net
     }

@@ -20,13 +20,14 @@ source [file join [file dirname [info script]] eco_report.tcl]
 # ---------------------------------------------------------------------------
 # The detailed router reads the wires of the double-width trunk nets at the
 # default width and rewrote every one of them in the ECO, rerouting
-# clknet_0_clk, which no ECO cell touches, on Metal3 in two pieces. Every
-# clock net that keeps its wire is held FIXED while the ECO routes, so the
+# clknet_0_clk, which no ECO cell touches, on Metal3 in two pieces. Each
+# such net that keeps its wire is held FIXED while the ECO routes, so the
 # router routes around it, and is given back as ROUTED before the database
-# is written. The clock nets that the ECO took up have no wire and are
-# routed as usual.
+# is written. Nets that the ECO took up have no wire and are routed as
+# usual.
 source [file join [file dirname [info script]] clock_wires.tcl]
-puts "ECO: [llength [set_clock_wires FIXED]] routed clock nets held fixed"
+set held_clock_nets [set_clock_wires FIXED]
+puts "ECO: [llength $held_clock_nets] routed clock nets with a non-default rule held fixed"
 
 # ---------------------------------------------------------------------------
 # Routing and antennas
@@ -82,7 +83,11 @@ for {set round 1} {1} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas
-set_clock_wires ROUTED
+foreach net $held_clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    set_wire_type $net ROUTED
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Fill and result
