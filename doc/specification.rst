@@ -794,8 +794,9 @@ flow stops when one is still outside. Branches are sized towards 0.03 ns
 after the partition flops, because delay cells lose more of their delay at
 the fast corner than the partition's buffers do. At the fast corner each
 branch must stay on the same side of the partition flops as at the slow
-corner or within 0.10 ns of them. While an ECO routes, every clock net that
-keeps its wire is held fixed, so the router cannot move the trunk.
+corner or within 0.10 ns of them. While an ECO routes, the trunk and the
+partition branches, the nets with the double-width rule, are held fixed, so
+that the router cannot move them.
 
 12.3 Partition latency budget
 -----------------------------

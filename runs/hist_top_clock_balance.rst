@@ -89,14 +89,26 @@ rewritten, and ``clknet_0_clk`` was rerouted on Metal3 and left with its via
 stack at ``clkbuf_1_1__f_clk/A`` unjoined, without a violation reported.
 
 The router takes a net whose wire is encoded FIXED as fixed and never rips
-it up. ``eco/clock_wires.tcl`` encodes the wire of every clock net that
-keeps its wire as FIXED before the ECO routes and as ROUTED again before the
-database is written. The clock nets that the ECO took up have no wire and
-are routed as usual. Encoding to FIXED and back gave a DEF equal byte for
-byte to the original. With the clock nets held, the hold ECO's routing
-changed 45 signal nets and no clock net, and the split net check, which
-stays in place and now also reads FIXED wiring, listed none in the balance
-routing and in the hold ECO.
+it up. ``eco/clock_wires.tcl`` encodes the wire of every clock net with a
+non-default rule as FIXED before the ECO routes and as ROUTED again before
+the database is written. Encoding to FIXED and back gave a DEF equal byte
+for byte to the original. The first version held every clock net that
+kept its wire, and sign-off's routing check then failed on a short that the
+router had not reported:
+
+.. code-block:: text
+
+   fail shorts: 1 shorts: clknet_leaf_7_clk_datapath to net632 on Metal2 at 886.080 1045.380 um
+
+``net632`` had its Via1 under the fixed leaf net's Via2 at the pin of a
+hold ECO cell, and the router spent 20 iterations on one violation before
+it counted none. Ordinary clock nets are therefore left movable, as the
+router reads them correctly. With the 12 rule nets held, the hold ECO's
+routing changed 45 signal nets and ``clknet_leaf_7_clk_datapath``, as
+before, and no rule net. The router counted 219 violations after its first
+iteration and none after its fourth, and the split net check, which stays
+in place and now also reads FIXED wiring, listed no net in the balance
+routing or in the hold ECO.
 
 4. Results
 ==========
@@ -161,7 +173,9 @@ area script's name pattern and are outside its count in both columns.
 
 Sign-off's timing groups (``signoff run signoff/hist_top.toml --only
 timing``, the top with the partition's Liberty views) passed on both
-databases, with the figures in the following table.
+databases, with the figures in the following table. The balanced figures
+were taken with every clock net held in the ECO routing, whose netlist and
+ECO timing are those of the final database.
 
 =========================================  ==============  ==============
 Figure                                     Without         With balance
@@ -185,8 +199,9 @@ the balance, which gave the same figures, and 5 min 18 s without it.
 6. Not run
 ==========
 
-Sign-off was run on the timing groups only, and the flat timing and clock
-scripts were not run, because this build holds the partition's views and
+On the final database, sign-off's timing, routing and antenna groups
+passed. Its DRC and LVS had not finished when this record was written. The
+flat timing and clock scripts were not run, because this build holds the partition's views and
 GDS but not its routed database. The partition ECO, which now also holds
 its clock nets fixed through ``eco/eco_route.tcl``, was not run again. The
 balance targets the budget's mean latency, the middle of its
