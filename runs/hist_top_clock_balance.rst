@@ -174,8 +174,9 @@ area script's name pattern and are outside its count in both columns.
 Sign-off's timing groups (``signoff run signoff/hist_top.toml --only
 timing``, the top with the partition's Liberty views) passed on both
 databases, with the figures in the following table. The balanced figures
-were taken with every clock net held in the ECO routing, whose netlist and
-ECO timing are those of the final database.
+were taken with every clock net held in the ECO routing; the final
+database, with only the rule nets held, gave the same setup and hold slack
+in the functional mode at both corners.
 
 =========================================  ==============  ==============
 Figure                                     Without         With balance
