@@ -201,8 +201,10 @@ the balance, which gave the same figures, and 5 min 18 s without it.
 ==========
 
 On the final database, sign-off's timing, routing and antenna groups
-passed. Its DRC and LVS had not finished when this record was written. The
-flat timing and clock scripts were not run, because this build holds the partition's views and
+passed, and LVS passed 12 of its 13 items. The 13th stopped because this
+build holds no sign-off of the partition to show that its macro is clean,
+which a run of both levels supplies. DRC had not finished when this record
+was written. The flat timing and clock scripts were not run, because this build holds the partition's views and
 GDS but not its routed database. The partition ECO, which now also holds
 its clock nets fixed through ``eco/eco_route.tcl``, was not run again. The
 balance targets the budget's mean latency, the middle of its
