@@ -46,3 +46,5 @@ hist_chan_grid_narrow,partition,grt,0.147,0.00,0.109,0,,,Metal5 straps 1.6 um ev
 hist_chan_grid_m5,partition,grt,0.147,0.00,0.109,0,,273535,Metal5 straps 1.6 um every 151.2 um between rails; Metal5 resources -1.9%; R270 kept; place and floorplan checks clean
 hist_top_mutants_patience12,top,mutants,,,,,,,patience = 12 in a run-time copy on the previous bench; the same five of the all draw undecided; 25 of 30 and 16 of 20 caught; 479 s
 hist_top_mutants_holdchecks,top,mutants,,,,,,,bench checks outputs held while not valid; 25 of 30 and 17 of 20 caught (control 91 now caught); masking checks pass on all ten runs
+hist_top_eco_unbalanced,top,eco,0.454,0.00,0.053,,0,268413,top ECO rerun unchanged; sign-off timing setup 0.234 hold 0.087; 493 hold cells 8050.5 um2; ECO router split clknet_0_clk again; top branches 0.07 to 0.17 ns late
+hist_top_eco_balanced,top,eco,0.464,0.00,0.066,,0,268301,clock balance pass ahead of the hold ECO; sign-off timing setup 0.272 hold 0.069; branches within 0.03 ns; 487 hold cells 7952.5 um2; clock nets held fixed; no split net
