@@ -6,7 +6,7 @@
 # 6_final with extracted parasitics. Latencies in ns, without derates, over
 # every flop and SRAM clock pin.
 
-set hist_chan_latency(slow,min)   1.157
-set hist_chan_latency(slow,max)   1.431
-set hist_chan_latency(fast,min)   0.507
-set hist_chan_latency(fast,max)   0.692
+set hist_chan_latency(slow,min)   1.154
+set hist_chan_latency(slow,max)   1.429
+set hist_chan_latency(fast,min)   0.505
+set hist_chan_latency(fast,max)   0.690

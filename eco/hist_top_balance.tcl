@@ -292,6 +292,78 @@ proc add_stage {branch pins} {
 }
 
 # ---------------------------------------------------------------------------
+# Partition branches
+# ---------------------------------------------------------------------------
+# A top branch later than the partition flops can only lose the stages at
+# its root. On the top built on the partition outline the datapath branch
+# (1,249 flops) and the point FIFO's clock pins came out 0.13 and 0.17 ns
+# late with no stage to lose, so all four partition branches get the same
+# delay cell ahead of their branch buffer instead, the one that brings the
+# latest branch nearest the bias, and the early branches are then sized up
+# to the new target. The four stay equal, as one abstract serves them all.
+proc partition_inputs {} {
+  global chan_pins
+  set inputs {}
+  foreach pin $chan_pins {
+    set driver [[$pin getNet] getFirstOutput]
+    set inst [$driver getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      lappend inputs [$inst findITerm A]
+    } else {
+      lappend inputs $pin
+    }
+  }
+  return $inputs
+}
+
+set latest ""
+set late_offset $tolerance
+foreach branch [dict keys $sinks] {
+  set now [offset $branch slow]
+  if {$now > $late_offset} {
+    set latest $branch
+    set late_offset $now
+  }
+}
+if {$latest ne ""} {
+  set inputs [partition_inputs]
+  set cells {}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach iterm $inputs {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell [lindex $ladder end] -net [sta::find_net [[$iterm getNet] getName]] \
+      -load_pins [list [sta::find_pin [$iterm getName]]] -location [list $x $y] \
+      -buffer_name clock_partition_delay -net_name clock_partition_delay
+    lappend cells [[[$iterm getNet] getFirstOutput] getInst]
+  }
+  set best ""
+  set best_offset $late_offset
+  foreach master $ladder {
+    foreach cell $cells {
+      replace_cell [$cell getName] $master
+    }
+    set trial [offset $latest slow]
+    if {abs($trial - $bias) < abs($best_offset - $bias)} {
+      set best $master
+      set best_offset $trial
+    }
+  }
+  if {$best eq ""} {
+    foreach cell $cells {
+      drop_stage $cell
+    }
+    puts [format "Balance: %s stays %+.3f ns late, as no partition delay brings it nearer" $latest $late_offset]
+  } else {
+    foreach cell $cells {
+      replace_cell [$cell getName] $best
+    }
+    puts [format "Balance: partition branches get %s each, %s at %+.3f ns" $best $latest $best_offset]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Top branches
 # ---------------------------------------------------------------------------
 foreach branch [lsort [dict keys $roots]] {
