@@ -866,7 +866,11 @@ extracts the routed database, measures the mean arrival of every top branch
 each spine SRAM against the partitions' mean flop arrival at the slow
 corner, then resizes, removes or adds stages at the branch root, legalizes
 them, and routes only the nets that it touched. A branch that is late can
-only lose delay at its root. The passes repeat until every branch lies
+only lose delay at its root. Where a branch stays late by more than
+0.10 ns, as the datapath branch and the point FIFO's clock pins did on the
+floorplan of section 10.3, each of the four partition branches gets the
+same delay cell ahead of its branch buffer instead, and the other branches
+are sized to the later target. The passes repeat until every branch lies
 within 0.10 ns of the partition flops, for at most three edits, and the
 flow stops when one is still outside. Branches are sized towards 0.03 ns
 after the partition flops, because delay cells lose more of their delay at
