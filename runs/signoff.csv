@@ -12,13 +12,13 @@ hist_chan,core_area_um2,1.09245e+06
 hist_chan,die_area_um2,1.12018e+06
 hist_chan,excepted_endpoints,0
 hist_chan,exceptions,2
-hist_chan,hold_slack_ns,0.07518
+hist_chan,hold_slack_ns,0.071732
 hist_chan,period_ns,8.7
-hist_chan,power_mw,40.4457
-hist_chan,setup_slack_ns,0.005802
+hist_chan,power_mw,40.4462
+hist_chan,setup_slack_ns,0.010612
 hist_chan,synth_cells,16063
 hist_chan,timed_endpoints,9678
-hist_chan,wire_length_um,1.10436e+06
+hist_chan,wire_length_um,1.10437e+06
 hist_top,bench_close_latency_cycles,542
 hist_top,bench_early_end_close_latency_cycles,541
 hist_top,bench_edge_close_latency_cycles,542
