@@ -280,7 +280,7 @@ proc add_stage {branch pins} {
   set net [sta::find_net [[[lindex $pins 0] getNet] getName]]
   insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $loads \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_${branch}_balance -net_name clock_${branch}_balance
+    -buffer_name clock_${branch}_balance -net_name clock_${branch}_balance_net
   set after [offset $branch slow]
   if {abs($after - $bias) > abs($before - $bias) - 0.02} {
     drop_stage [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
@@ -335,7 +335,7 @@ if {$latest ne ""} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell [lindex $ladder end] -net [sta::find_net [[$iterm getNet] getName]] \
       -load_pins [list [sta::find_pin [$iterm getName]]] -location [list $x $y] \
-      -buffer_name clock_partition_delay -net_name clock_partition_delay
+      -buffer_name clock_partition_delay -net_name clock_partition_delay_net
     lappend cells [[[$iterm getNet] getFirstOutput] getInst]
   }
   set best ""
