@@ -196,3 +196,116 @@ open items (``signoff/pending``) with its figure.
        at frame start (section 4.7).
      - ``+test=axi_reset`` (the frame continues through an AXI reset) and
        ``+test=remap``.
+
+3. Layout findings
+==================
+
+After the first full pass, the landed floorplan, scripts and run records
+were read against the requirements, and the faults below were found. Each
+was fixed at its cause, and both levels were rebuilt from the floorplan
+(``runs/signoff_third_pass.rst``). They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L-1
+     - medium
+     - The top's die (2,739.52 by 2,179.28 um) was derived from the
+       first-estimate partition of 1,349.76 by 899.64 um. With the hardened
+       partition of 1,294.08 by 865.62 um in the die corners, the channel
+       was 131.36 um wide against at most 40 um, the spine 428.04 um high,
+       and each partition clock pin 322 um from the die centre.
+     - The die is derived from the partition's own outline with a channel
+       of 20.16 um and a spine of 359.10 um, and the partitions are placed
+       from the die centre (specification, section 10.3).
+     - ``make top-check`` (8 failures on the old die, none on the new),
+       and the top sign-off goal ``die_area_um2``: 5,546,649 um2 against at most 5,591,000 um2, met.
+   * - L-2
+     - medium
+     - The partition grid had no Metal5 straps, although the requirements
+       give the partitions Metal5 and TopMetal1 for their grid. A Metal5
+       strap over a Metal1 rail, of either net, takes away that rail's
+       via stack to TopMetal1 (PDN-0179).
+     - Metal5 straps 1.6 um wide, one pair every 151.2 um, each centred
+       between two rails and joined to the TopMetal1 straps (section 11).
+     - Partition sign-off ``ir``, ``lvs`` and ``drc``: IR drop 0.13%, LVS and DRC clean.
+       Global route: no overflow (*Partition grid on Metal5*).
+   * - L-3
+     - low
+     - R90 beside R270 reverses one SRAM's pin column, so each pair's
+       shared nets run the channel's height.
+     - None. The mirror image (MXR90) raised global-route overflow over
+       the turned SRAM and lost setup on its write data in two runs, so
+       R270 stays (section 10.2).
+     - Global route of both orientations (*Partition grid on Metal5*).
+   * - L-4
+     - medium
+     - The top's own flops were clocked about 0.3 ns after the partitions'
+       flops at the slow corner, because the branches were balanced from
+       placement estimates.
+     - A balance pass on the routed top (``make top-balance``, run by ``make top-eco``) measures every top branch and spine SRAM from the flow's extraction against the partitions' mean flop arrival, edits the stages at the branch roots, and delays the four partition branches alike where a top branch cannot be made earlier (section 12.2).
+     - ``make top-balance``: every branch within 0.065 ns of the partition flops at the slow corner after two rounds (datapath +0.166 ns, ungated +0.151 ns and point FIFO +0.218 ns before).
+   * - L-5
+     - medium
+     - The point stream's registers sat near the die centre. The port
+       buffers drove up to 1.4 mm of wire, and the ``m_axis_tready`` input
+       buffer stood 956 um from its port.
+     - The port registers of every group are held in a strip at the edge
+       of the spine beside their pins (section 10.3).
+     - ``make top-port-report``: 74 of 287 ports over 100 um, against 283 on the old die. The TDC lanes, encoder and stream lie within 135 um. The resets, ``scan_en``, ``test_mode``, the partition scan chains and ``s_axil_phase`` are left out by design, and AXI4-Lite read data registers lie 100 to 205 um away.
+   * - L-6
+     - medium
+     - The top's ECO router rerouted the root clock net ``clknet_0_clk``,
+       which no ECO cell touched, and left it in two pieces.
+     - The detailed router reads a net's wires at the default width and rips up double-width nets near any violation. Routed clock nets with a non-default rule are held FIXED while an ECO routes (``eco/clock_wires.tcl``).
+     - The split-net step in every ECO, with its bad-input cases in CI;
+       top sign-off ``lvs``: clean, no split net in the final ECOs.
+   * - L-7
+     - low
+     - With both corners in one session, the generated ``clk_axi`` took
+       the fast corner's latency up to its gate on its early side at the
+       slow corner, and the top's clock report read a 0.58 ns spread in
+       the AXI branch and 0.741 ns of skew after the tree.
+     - The top's clock report runs one corner a session, as sign-off
+       times (0.230 ns and 0.394 ns).
+     - ``make top-clock-report``; ``make clock-report`` (flat): flat skew 0.546 ns at the slow corner.
+   * - L-8
+     - medium
+     - In the partition rebuilt with Metal5 straps, a buffer of the even
+       bank's write data chain sat 520 um off its driver's path, and the
+       a21oi_2 driver carried 373 fF. Sign-off setup was -0.123 ns.
+     - The partition ECO moves chain buffers that add over 100 um of wire
+       onto their driver's path, where setup is short and hold has room.
+     - Partition sign-off ``slack``: setup +0.006 ns, hold +0.075 ns.
+   * - L-9
+     - low
+     - Five mutants of the draw over all modules survive the top's bench,
+       and the sign-off proofs leave them undecided.
+     - None in the design. The bench checks that idle outputs hold, and
+       ``make masking-checks`` shows on all ten runs that the five
+       effects stay inside (*Top mutant survivors*).
+     - Top sign-off ``mutants``: 25 of 30, open with a ``tool:`` reason.
+   * - L-10
+     - medium
+     - With the port registers at the spine's east edge, six top pins drove
+       over 300 fF at sign-off (``u_regs/s_axil_rdata[11]`` 323 fF), where
+       the flow's extraction read them under the limit and the ECO's
+       ``repair_design`` timed its fixes without wire parasitics.
+     - The top ECO gives every net over 80% of its driver's limit in the
+       flow's extraction a buffer halfway to its far loads.
+     - Top sign-off ``electrical``: no pin over its limit.
+   * - L-11
+     - low
+     - On the partition rebuilt with Metal5 straps, the flops and SRAMs of
+       each partition spread 0.302 ns at the slow corner in the flat,
+       extracted clock report, against the 0.30 ns share of section 12.2.
+       The budget, from the flow's extraction, reads 0.275 ns.
+     - None yet. The flat skew (0.546 ns) is within 0.7 ns, and the item
+       stands open with its figure.
+     - ``make clock-report``: fails on the 0.30 ns share.

@@ -12,18 +12,28 @@ built in IHP SG13G2 for 115 MHz (8.70 ns) at the slow corner, with 18 SRAMs.
 
 ![Routed top level: four partitions around the spine](runs/hist_top_layout.png)
 
-The design is **not signed off**. The partition's whole sign-off ends
-SIGNOFF PASS; the top's ends SIGNOFF OPEN, with only its mutant bar open
-(25 of 30 caught, 26 needed). The open items are listed in `signoff/pending`.
+The design is **not signed off**. This is release 1.0. Its layouts were
+built from commit 822ff8e, which `make signoff` rebuilds from a clean
+checkout (`runs/release_1.0.rst`). The partition's whole sign-off ends
+SIGNOFF PASS. The top's ends SIGNOFF OPEN, with only its mutant bar open
+(25 of 30 caught, 26 needed): the five survivors change no port, and the
+sign-off proofs leave them undecided even with `patience = 12`, so their
+item in `signoff/pending` carries a `tool:` reason and `make
+masking-checks` (in CI) stands in, showing on all ten bench runs that their
+effects stay inside the design (`runs/hist_top_mutants.rst`). Two of the
+project's own checks stay open: the partition's clock spread of 0.302 ns
+against its 0.30 ns share, and the top's own flops, which flat timing
+clocks 0.22 to 0.34 ns after the partition flops although the balance pass
+meets 0.10 ns in the flow's extraction. The open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
 The RTL is frozen at commit d218f08 (`runs/rtl_freeze.rst`). Each figure
 below names the run that produced it; the runs are recorded in
-`runs/signoff_second_pass.rst`. `make signoff` on clean clones rebuilt
-both levels with the same figures and layouts (its section 3.2 says how).
-Figures of the top rest on the partition's abstract views, and the flat
-figures on both levels' extracted netlists.
+`runs/signoff_third_pass.rst`. Figures of the top rest on the partition's
+abstract views, and the flat figures on both levels' extracted netlists
+read from the hand-off views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,27 +42,32 @@ figures on both levels' extracted netlists.
 | Whole design, synthesized | planned about 78,000 | 75,917 (4 x 16,067 + 11,649) | `runs/filter_taps.rst` |
 | Sustained throughput | 4 photons per cycle | 4.000 | sign-off bench, run `workload` |
 | Column close to last record | at most 550 cycles | 542 | sign-off bench, run `workload` |
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | `make chan-signoff` |
-| Partition setup, slow corner | slack at least 0 | +0.333 ns | partition sign-off (`runs/signoff.csv`) |
-| Partition hold, fast corner | slack at least 0 | +0.051 ns | partition sign-off |
+| Partition die area | at most 1,121,000 um2 | 1,120,182 um2 | partition sign-off `goals` |
+| Top die area | at most 5,591,000 um2 | 5,546,649 um2 | top sign-off `goals` |
+| Channel between partitions | at most 40 um | 20.16 um | `make top-check` |
+| Partition sign-off | SIGNOFF PASS | PASS, 30 checks | `make chan-signoff` |
+| Partition setup, slow corner | slack at least 0 | +0.011 ns | partition sign-off (`runs/signoff.csv`) |
+| Partition hold, fast corner | slack at least 0 | +0.072 ns | partition sign-off |
 | Partition DRC, LVS, antennas | clean | clean | partition sign-off |
-| Partition static IR drop | at most 2.0% | 0.11% | partition sign-off |
-| Top sign-off | SIGNOFF PASS | OPEN, 29 checks pass, mutants open | `make top-signoff` |
-| Top setup, slow corner | slack at least 0 | +0.234 ns | top sign-off |
-| Top hold, fast corner | slack at least 0 | +0.087 ns | top sign-off |
+| Partition static IR drop | at most 2.0% | 0.13% | partition sign-off |
+| Top sign-off | SIGNOFF PASS | OPEN, 29 checks pass, mutants open (`tool:`) | `make top-signoff` |
+| Top setup, slow corner | slack at least 0 | +0.331 ns | top sign-off |
+| Top hold, fast corner | slack at least 0 | +0.079 ns | top sign-off |
 | Top DRC, LVS, antennas | clean | clean | top sign-off |
-| Top static IR drop | at most 1.0% | 0.06% | top sign-off |
-| Flat setup, slow corner | slack at least 0 | +0.338 ns | `make flat-timing` |
-| Flat hold, fast corner | slack at least 0 | +0.049 ns | `make flat-timing` |
-| Flat insertion, clk to every sink | at most 5.1 ns | 2.550 ns | `make clock-report` |
-| Flat skew, all core sinks | at most 0.7 ns | 0.520 ns | `make clock-report` |
-| Partition insertion from its pin | at most 2.4 ns | 1.518 ns | `make clock-report` |
-| Partition skew | at most 0.30 ns | 0.263 ns | `make clock-report` |
-| Hold buffers | under 10% of cell area | 1.07% partition, 3.00% top | `make hold-area` |
-| Idle standard-cell power | at most 15% of full load | 7.74% (7.53 of 97.19 mW) | `make idle-power` |
+| Top static IR drop | at most 1.0% | 0.09% | top sign-off |
+| Flat setup, slow corner | slack at least 0 | +0.018 ns | `make flat-timing` |
+| Flat hold, fast corner | slack at least 0 | +0.037 ns (shift), +0.073 ns (func) | `make flat-timing` |
+| Flat insertion, clk to every sink | at most 5.1 ns | 2.826 ns | `make clock-report` |
+| Flat skew, all core sinks | at most 0.7 ns | 0.546 ns | `make clock-report` |
+| Partition insertion from its pin | at most 2.4 ns | 1.491 ns | `make clock-report-partition` |
+| Partition skew | at most 0.30 ns | 0.302 ns (open) | `make clock-report-partition` |
+| Top branches against partition flops | within 0.10 ns | 0.065 ns in the flow's extraction, 0.22 to 0.34 ns flat (open) | `make top-balance`, `make clock-report` |
+| Hold buffers | under 10% of cell area | 2.06% partition, 2.87% top | `make hold-area` |
+| Idle standard-cell power | at most 15% of full load | @IDLE@ | `make idle-power` |
 | Scan shift, ten chains at 25 MHz | every chain | all ten pass | `make scan-shift-top` |
+| Four-state reset simulation | no unknown control output | pass | `make reset-xsim` |
 | Slew and load limits | none over | none over, both levels | sign-off `electrical` |
-| Mutants caught, all draw | 26 of 30 | 26 partition, 25 top (open) | sign-off `mutants` |
+| Mutants caught, all draw | 26 of 30 | 26 partition, 25 top (open, `tool:`) | sign-off `mutants` |
 
 ## Use
 
