@@ -250,7 +250,7 @@ was fixed at its cause, and both levels were rebuilt from the floorplan
        flops at the slow corner, because the branches were balanced from
        placement estimates.
      - A balance pass on the routed top (``make top-balance``, run by ``make top-eco``) measures every top branch and spine SRAM from the flow's extraction against the partitions' mean flop arrival, edits the stages at the branch roots, and delays the four partition branches alike where a top branch cannot be made earlier (section 12.2).
-     - ``make top-balance``: every branch within 0.065 ns of the partition flops at the slow corner after two rounds (datapath +0.166 ns, ungated +0.151 ns and point FIFO +0.218 ns before).
+     - ``make top-balance``: every branch within 0.065 ns of the partition flops at the slow corner after two rounds (datapath +0.166 ns, ungated +0.151 ns and point FIFO +0.218 ns before). Flat and extracted (``make clock-report``) the top's flops still arrive 0.22 to 0.34 ns after the partition flops, which stands open.
    * - L-5
      - medium
      - The point stream's registers sat near the die centre. The port
