@@ -83,12 +83,14 @@ grouped by partition, by top branch and by SRAM in section 7.3, at the slow,
 typical and fast corners.
 
 At the slow corner (``make clock-distribution`` on the layouts of commit
-c86ce29) the insertion is 2.550 ns against the specification's 5.1 ns and
-the skew over every sink of the core domain 0.520 ns against 0.7 ns. The
-largest transition at a sink is 0.099 ns. The top's ungated registers are the
-latest sinks and the partition flops the earliest, so the skew is mostly the
-difference between the top's branches and the partitions, which the balance
-step of section 4.3 removes.
+822ff8e) the insertion is 2.826 ns against the specification's 5.1 ns and
+the skew over every sink of the core domain 0.546 ns against 0.7 ns. The
+largest transition at a sink is 0.100 ns. The AXI4-Lite read data registers
+are the latest sinks and the partition flops the earliest, so the skew is
+mostly the difference between the top's branches and the partitions. The
+balance step of section 4.3 brings the two within 0.065 ns in the flow's
+extraction, but flat on the sign-off extraction the top's flops still
+arrive 0.22 to 0.34 ns after the partition flops.
 
 3. Root gating
 ==============
@@ -96,12 +98,12 @@ step of section 4.3 removes.
 Each partition branch passes its root gate and a branch buffer before the
 balanced tree of the partition begins at its pin. Section 7.4 gives the
 arrival at each gate's clock input, the gate's own delay and the arrival
-behind each partition pin. At the slow corner a partition gate takes about
-0.21 ns, against 0.15 ns for the buffer that starts the ungated branch, so
-the gating adds about 0.05 ns ahead of the partitions over an ungated root.
-Of the 0.43 ns from a gate's input to the first cells behind its partition
-pin, the rest is the branch buffer and its 400 um of wire, which an ungated
-branch to the same pin would need as well.
+behind each partition pin. At the slow corner a partition gate takes 0.14
+to 0.16 ns, against 0.18 ns for the buffer that starts the ungated branch,
+so the gating adds no delay ahead of the partitions over an ungated root.
+Of the 0.66 to 0.71 ns from a gate's input to the first cells behind its
+partition pin, the rest is the delay cell and buffer that the balance pass
+added to every partition branch, the branch buffer and its 360 um of wire.
 
 4. Partition latency budget
 ===========================
@@ -122,10 +124,10 @@ flop and SRAM clock pin, and runs again after the partition ECO.
 Section 7.6 compares the budget with the partition timed alone on the
 sign-off extraction and with each of the four placements timed flat. The
 sign-off extraction reads the slow corner with about 12% more capacitance
-than the flow's, so the partition alone comes out about 0.03 ns (minimum) and
-0.06 ns (maximum) later than its budget at the slow corner. The four
-placements lie within 0.04 ns of the budget at the slow corner and within
-0.01 ns at the fast corner. The placements differ from each other by less
+than the flow's, so the partition alone comes out 0.035 ns (minimum) and
+0.062 ns (maximum) later than its budget at the slow corner. The four
+placements lie within 0.034 ns of the budget at the slow corner and within
+0.014 ns at the fast corner. The placements differ from each other by less
 than 0.01 ns, because every partition pin is reached through a branch of the
 same length.
 
@@ -140,8 +142,14 @@ estimates, and extracted, the partition pins arrived about 0.18 ns earlier
 and the top's branches about 0.2 ns later, which leaves the top's flops about
 0.3 ns after the partition flops (section 7.3). The top's ECO therefore
 balances its branches again on the routed database, to the partitions' mean
-flop arrival taken from extracted arrivals. Its figures are given in its own
-run record.
+flop arrival taken from the flow's extraction, and where a top branch
+cannot be made earlier, delays the four partition branches alike. On the
+final top every branch lies within 0.065 ns of the partition flops in the
+flow's extraction (*Third pass*, section 2.4). The pass aims at the middle of
+the budget's minimum and maximum (1.29 ns at the slow corner), whereas the
+partition's flops average 1.26 ns from its pin, and the flow's extraction
+puts the partition pins about 0.15 ns later than the flat extraction does,
+so flat the top's flops stay 0.22 to 0.34 ns late (section 7.3).
 The top's constraints do not read the budget, because the partition's
 Liberty views carry its clock latency in their arcs.
 
@@ -153,8 +161,8 @@ workload and idle runs. The tree is every buffer, delay cell, dummy load and
 gate that the query of section 7.1 finds on the clock nets, and its power
 includes the switching of the clock wire and of the sink clock pins, which
 the timer books to the driving cell. The flops' own clock power is counted
-with the flops. On the layouts of commit c86ce29 the tree draws about 41% of
-the block's standard-cell power in the workload run and about half of it in
+with the flops. On the layouts of commit 822ff8e the tree draws 40.8% of
+the block's standard-cell power in the workload run and 50.3% of it in
 idle, where the trunk, the ungated branch and ``clk_axi`` keep running. The
 power runs are the sign-off command's, at the typical corner, which is the
 corner that the specification names for power.

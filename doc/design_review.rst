@@ -105,11 +105,11 @@ open items (``signoff/pending``) with its figure.
      - SRAM clock pins are balanced with the flops, and hold at the SRAM
        inputs is fixed with delay cells (section 9). Skew is shared as
        0.25, 0.30 and 0.15 ns (section 12.2).
-     - Partition sign-off hold +0.051 ns and top hold +0.087 ns at the fast
-       corner, flat hold +0.049 ns. Flat clock report: skew 0.520 ns over
-       all sinks and 0.263 ns inside each partition, SRAMs within the
-       flops' spread. Hold buffers 1.07% (partition) and 3.00% (top) of cell
-       area.
+     - Partition sign-off hold +0.072 ns and top hold +0.079 ns at the fast
+       corner, flat hold +0.037 ns. Flat clock report: skew 0.546 ns over
+       all sinks and 0.302 ns inside each partition (open against its
+       0.30 ns share), SRAMs within the flops' spread. Hold buffers 2.06%
+       (partition) and 2.87% (top) of cell area.
    * - DR-7
      - medium
      - The calibration table sat behind the datapath gate, which is closed
@@ -136,9 +136,9 @@ open items (``signoff/pending``) with its figure.
        100 um apart.
      - Trunk and branches on Metal5 with a non-default rule and large
        buffers, and a budget per segment (section 12).
-     - Flat clock report: insertion 2.550 ns at the slow corner, each
-       partition pin reached in under 1 ns, 1.33 ns mean inside the
-       partition.
+     - Flat clock report: insertion 2.826 ns at the slow corner, each
+       partition pin reached in under 1.4 ns with the balance pass's delay
+       cells, 1.26 ns mean inside the partition.
    * - DR-10
      - medium
      - A bin saturates at 64 photons. Three saturated bins through symmetric

@@ -67,21 +67,19 @@ has at least 2.0 ns of setup slack.
 3. Results
 ==========
 
-On the layouts of commit c86ce29 (``make hold-closure``), hold cells take
-1.07% of the partition's standard-cell area and 3.01% of the top's, against
-the specification's 10% at each level. In the partition two thirds of them
-sit on SRAM inputs. In the top the largest classes are scan paths and SRAM
-inputs. The worst flat hold slack is +0.049 ns in mode ``func``, on an SRAM
-address of the odd bank in each partition, and +0.065 ns in mode ``shift``,
-on the TDC timestamp inputs. The top's worst paths end on scan inputs and
-show the same slack in both modes, because the cell library times the scan
-data input whatever the scan enable.
+On the layouts of commit 822ff8e (``make hold-closure``), hold cells take
+2.06% of the partition's standard-cell area and 2.87% of the top's, against
+the specification's 10% at each level. In the partition nearly half of them
+(160 of 347) sit on SRAM inputs. In the top the largest classes are scan
+paths, input ports and SRAM inputs. The worst flat hold slack is +0.073 ns
+in mode ``func``, on an SRAM write data input of the even bank in each
+partition, and +0.037 ns in mode ``shift``, from ``s_axil_bready`` into the
+AXI4-Lite slave's write handshake registers.
 
-Hold cells cost setup mainly at the SRAM inputs. The partition's worst setup
-path, into an SRAM write data input, passes 0.71 ns of hold cells and still
-has 0.33 ns of slack, because the SRAM's negative setup time gives these
-paths the room (specification, section 9.4). None of the top's twenty worst
-setup paths passes a hold cell.
+None of the twenty worst setup paths of either level or of the flat design
+passes a hold cell. The partition's worst setup path, into an SRAM write
+data input, is set by its buffer chain and a weak driver of a long net, not
+by hold cells (*Third pass*, section 2.2).
 
 4. What was run
 ===============

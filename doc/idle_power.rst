@@ -38,12 +38,12 @@ and ``make idle-figures`` writes section 5 from them.
 3. Results
 ==========
 
-On the layouts of commit c86ce29 the block's idle power is 7.74% of its
-full-load power (7.53 of 97.19 mW), against the specification's 15%. The
+On the layouts of commit 822ff8e the block's idle power is 7.94% of its
+full-load power (7.70 of 97.05 mW), against the specification's 15%. The
 partitions draw only leakage in idle. The top alone stays at 36% of its own
 full-load power, because its ungated and ``clk_axi`` branches and the trunk
 keep running and hold most of its clocked registers. These three draw about
-3.7 mW of clock tree power in idle, half of the block's idle power, as given
+3.9 mW of clock tree power in idle, half of the block's idle power, as given
 in section 5.2 and in *Histogrammer: clock distribution*, section 7.7. The
 limit applies to the block, and the partitions carry most of the full-load
 power.

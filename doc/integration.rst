@@ -181,9 +181,8 @@ levels, because a cell in a partition sees the drops of both grids in series:
 2.0% (21.6 mV at 1.08 V) inside a partition and 1.0% (10.8 mV) in the top,
 counted from the block's TopMetal2 pins. The drop in the SoC grid up to those
 pins must be budgeted by the SoC on top of the 3%. The sign-off runs of the
-layouts of commit c86ce29 read 0.11% in the partition and 0.06% in the top.
-The partition grid is to gain Metal5 straps, and these figures must be
-refreshed with it.
+layouts of commit 822ff8e, with the partition's Metal5 straps, read 0.13% in
+the partition and 0.09% in the top.
 
 9. Floorplan and keep-outs
 ==========================
@@ -213,14 +212,13 @@ flat.
 
 ``clk`` is on the west edge on the spine's centre line. The constraints and
 the views assume that an ``sg13g2_buf_4`` drives it. The port net runs about
-1 mm on Metal5 to the block's first clock buffer, and with that driver the
-transition at that buffer is 0.24 ns at the slow corner and 0.10 ns at the
-fast corner (layouts of commit c86ce29). The SoC's clock driver must be at
-least that strong, and a stronger one shortens the block's insertion. The
-load of the port and the shortest and longest clock paths inside the block
+1.1 mm on Metal5 to the block's first clock buffer (*Histogrammer: clock
+distribution*, section 7.1). The SoC's clock driver must be at least as
+strong as an ``sg13g2_buf_4``, and a stronger one shortens the block's
+insertion. The load of the port and the shortest and longest clock paths inside the block
 are given in section 12.4 for each corner, from the block's Liberty model.
-Measured flat from the port, the block's registers and SRAMs are clocked 2.03
-to 2.55 ns after ``clk`` at the slow corner and 0.91 to 1.11 ns at the fast
+Measured flat from the port, the block's registers and SRAMs are clocked 2.28
+to 2.83 ns after ``clk`` at the slow corner and 1.00 to 1.28 ns at the fast
 corner, as given in *Histogrammer: clock distribution*, section 7.3.
 
 11. State of the views

@@ -48,3 +48,8 @@ hist_top_mutants_patience12,top,mutants,,,,,,,patience = 12 in a run-time copy o
 hist_top_mutants_holdchecks,top,mutants,,,,,,,bench checks outputs held while not valid; 25 of 30 and 17 of 20 caught (control 91 now caught); masking checks pass on all ten runs
 hist_top_eco_unbalanced,top,eco,0.454,0.00,0.053,,0,268413,top ECO rerun unchanged; sign-off timing setup 0.234 hold 0.087; 493 hold cells 8050.5 um2; ECO router split clknet_0_clk again; top branches 0.07 to 0.17 ns late
 hist_top_eco_balanced,top,eco,0.464,0.00,0.066,,0,268301,clock balance pass ahead of the hold ECO; sign-off timing setup 0.272 hold 0.069; branches within 0.03 ns; 487 hold cells 7952.5 um2; clock nets held fixed; no split net
+hist_chan_signoff_metal5,partition,signoff,-0.123,-0.123,0.070,0,0,274570,Metal5 straps rebuilt through the ECO; setup missed at u_bank_even/u_mem0 A_DIN[0] behind a buffer 520 um off its driver's path
+hist_chan_signoff_detours,partition,signoff,0.006,0.00,0.075,0,0,274560,ECO moves chain buffers onto their driver's path; SIGNOFF PASS
+hist_chan_signoff_third,partition,signoff,0.011,0.00,0.072,0,0,274562,ECO holds the double-width clock wires fixed; SIGNOFF PASS, 30 checks
+hist_top_signoff_outline,top,signoff,0.351,0.00,0.079,0,0,270630,die on the partition outline with the balance pass; six pins over 300 fF (electrical fails)
+hist_top_signoff_third,top,signoff,0.331,0.00,0.079,0,0,270946,long nets split in the ECO; SIGNOFF OPEN on the mutant bar only; flat setup +0.018 ns and hold +0.037 ns

@@ -63,7 +63,7 @@ read from the hand-off views.
 | Partition skew | at most 0.30 ns | 0.302 ns (open) | `make clock-report-partition` |
 | Top branches against partition flops | within 0.10 ns | 0.065 ns in the flow's extraction, 0.22 to 0.34 ns flat (open) | `make top-balance`, `make clock-report` |
 | Hold buffers | under 10% of cell area | 2.06% partition, 2.87% top | `make hold-area` |
-| Idle standard-cell power | at most 15% of full load | @IDLE@ | `make idle-power` |
+| Idle standard-cell power | at most 15% of full load | 7.94% (7.70 of 97.05 mW) | `make idle-power` |
 | Scan shift, ten chains at 25 MHz | every chain | all ten pass | `make scan-shift-top` |
 | Four-state reset simulation | no unknown control output | pass | `make reset-xsim` |
 | Slew and load limits | none over | none over, both levels | sign-off `electrical` |
