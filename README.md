@@ -89,7 +89,7 @@ Other targets:
 | `make model` | Murphi model checks (needs `rumur`, outside CI) |
 | `make chan-place`, `make chan-backend` | partition flow through placement, then to GDS, ECO and views |
 | `make top-place`, `make top-backend` | top flow through placement, then to GDS and ECO |
-| `make chan-eco`, `make top-eco` | the scripted ECO on a level's routed database |
+| `make chan-eco`, `make top-eco` | the scripted ECO on a level's routed database (the top's runs `make top-balance` first, which balances its clock branches to the partition flops) |
 | `make chan-signoff`, `make top-signoff` | whole sign-off of a level |
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, then sign-off and the checks below (about 90 minutes) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff`, with a manifest of sizes, checksums and commits |
