@@ -53,3 +53,4 @@ hist_chan_signoff_detours,partition,signoff,0.006,0.00,0.075,0,0,274560,ECO move
 hist_chan_signoff_third,partition,signoff,0.011,0.00,0.072,0,0,274562,ECO holds the double-width clock wires fixed; SIGNOFF PASS, 30 checks
 hist_top_signoff_outline,top,signoff,0.351,0.00,0.079,0,0,270630,die on the partition outline with the balance pass; six pins over 300 fF (electrical fails)
 hist_top_signoff_third,top,signoff,0.331,0.00,0.079,0,0,270946,long nets split in the ECO; SIGNOFF OPEN on the mutant bar only; flat setup +0.018 ns and hold +0.037 ns
+hist_release_third,top,signoff,0.331,0.00,0.079,0,0,270946,make signoff on a clean clone of 822ff8e in 81 min; DEFs equal and GDS equal by strmcmp; every figure equal; top record item fails on the figures recorded after the commit

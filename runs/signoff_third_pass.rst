@@ -182,3 +182,12 @@ at the top, and its budget carries no mean latency, so the pass could not
 aim at the flat figure. Sign-off's DRC did not check density, and the
 stricter copy of the kit's antenna deck was not run on either GDS in this
 pass. The partition's clock spread and the flat clock balance stand open.
+
+5. Rebuild from a clean clone
+=============================
+
+``make signoff`` on a clean clone of commit 822ff8e rebuilt both levels with
+routed DEFs equal byte for byte to the working build's, GDS equal by
+``strmcmp``, and every sign-off and own-check figure equal
+(*Release 1.0 of the block*, section 4).
+
