@@ -31,7 +31,9 @@ meets 0.10 ns in the flow's extraction. The open items are listed in
 
 The RTL is frozen at commit d218f08 (`runs/rtl_freeze.rst`). Each figure
 below names the run that produced it; the runs are recorded in
-`runs/signoff_third_pass.rst`. Figures of the top rest on the partition's
+`runs/signoff_third_pass.rst`. `make signoff` on a clean clone of commit
+822ff8e rebuilt both levels with the same layouts and figures in 81 minutes
+(`runs/release_1.0.rst`, section 4). Figures of the top rest on the partition's
 abstract views, and the flat figures on both levels' extracted netlists
 read from the hand-off views.
 
