@@ -213,3 +213,15 @@ minimum and maximum; the flat clock report had put the partition flops at
 branches will stay larger than the 0.10 ns measured here until the budget
 carries the partition's mean. The error stop was seen once with no edit
 round allowed (``TOP_BALANCE_ROUNDS=0``), on the same database.
+
+On the top rebuilt on the partition outline
+===========================================
+
+The records above are from the top of the second pass. On the top rebuilt
+on the partition outline, the datapath branch and the point FIFO's clock
+pins came out late with no root stage to lose, so the pass gained a step
+that delays the four partition branches alike, and it met 0.10 ns after two
+rounds in the flow's extraction (*Third pass*, section 2.4). The partition
+ECO was run again with the fixed clock wires, and both levels were signed
+off. Flat and extracted, the top's flops still arrive 0.22 to 0.34 ns after
+the partition flops, as this record expected, and the item stands open.
