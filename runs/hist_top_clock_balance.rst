@@ -214,8 +214,8 @@ branches will stay larger than the 0.10 ns measured here until the budget
 carries the partition's mean. The error stop was seen once with no edit
 round allowed (``TOP_BALANCE_ROUNDS=0``), on the same database.
 
-On the top rebuilt on the partition outline
-===========================================
+7. On the top rebuilt on the partition outline
+==============================================
 
 The records above are from the top of the second pass. On the top rebuilt
 on the partition outline, the datapath branch and the point FIFO's clock
