@@ -61,6 +61,19 @@ figures of the specification, section 9.4, grow with the clock transition.
 One stage of the delay chain was taken out again to keep the SRAM pins at the
 flops' mean arrival.
 
+The builder hung two leaf buffers of the filter (``clkbuf_leaf_17_clk_regs``
+and ``clkbuf_leaf_18_clk_regs``, 16 flops) on a level-5 buffer about 300 um
+away, while a sibling of that buffer, with the same parent, stood 40 um from
+them. Their flops were the latest of the partition by 0.09 ns, and the
+partition's spread was 0.302 ns at the slow corner. A step ahead of the
+partition ECO (``eco/hist_chan_leaves.tcl``, ``make chan-leaves``) moves
+every leaf whose latest sink arrives more than 0.25 ns after the earliest
+sink, in the flow's extraction at the slow corner, to a sibling of its driver
+at less than half the distance, where the sibling has room under the fanout
+limit of 8, and routes the changed nets again. On the final partition it
+moved those two leaves, and removed one dummy load from the sibling's net to
+make room.
+
 1.3 SRAM clock pins
 -------------------
 
@@ -112,11 +125,22 @@ added to every partition branch, the branch buffer and its 360 um of wire.
 ---------------
 
 One partition abstract serves all four placements, so the partition's
-latency from its clock pin is written once, as a minimum and a maximum at the
-slow and fast corners, into ``constraints/hist_chan_budget.tcl``. The
-partition's clock budget step (``make chan-budget``) writes it from the
-routed partition with the flow's own extraction, without derates, over every
-flop and SRAM clock pin, and runs again after the partition ECO.
+latency from its clock pin is written once, as a minimum and a maximum over
+every flop and SRAM clock pin and a mean over the flops, at the slow and fast
+corners, into ``constraints/hist_chan_budget.tcl``. The partition's clock
+budget step (``make chan-budget``) writes it from the routed partition with
+the flow's own extraction, without derates, and runs again after the
+partition ECO.
+
+The latency is taken with the clock pin driven by an ``sg13g2_buf_16``, the
+branch buffer that the top puts in each partition branch, and counts from
+that buffer's output. The partition's constraints drive every input with an
+``sg13g2_buf_4``, which stands for an unknown neighbour. With that driver the
+clock took 0.17 to 0.20 ns from the pin to the first tree cells at the slow
+corner, against 0.04 to 0.07 ns with the branch buffer, and 0.06 to 0.08 ns
+from the top's branch buffer output when timed flat. Until the fourth pass
+the budget was taken with the ``sg13g2_buf_4`` and counted from the pin, and
+it put the partition flops about 0.13 ns later than flat timing found them.
 
 4.2 Placements against the budget
 ---------------------------------

@@ -65,9 +65,8 @@ foreach inst [$block getInsts] {
 }
 
 proc target {corner} {
-  global chan_pins hist_chan_latency
-  expr {[mean_arrival $chan_pins $corner] +
-    ($hist_chan_latency($corner,min) + $hist_chan_latency($corner,max)) / 2}
+  global chan_pins
+  partition_flop_arrival $chan_pins $corner
 }
 
 proc offset {branch corner} {

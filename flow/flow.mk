@@ -9,17 +9,19 @@ CHAN_BUILD  := $(abspath build/hist_chan)
 CHAN_CONFIG := $(abspath flow/hist_chan/config.mk)
 CHAN_CORES  ?= 6
 
-CHAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The flow in a work folder of its own: $(1)
+chan_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CHAN_CONFIG) \
-  WORK_HOME=$(CHAN_BUILD) \
-  RESULTS_DIR=$(CHAN_BUILD)/results \
-  LOG_DIR=$(CHAN_BUILD)/logs \
-  REPORTS_DIR=$(CHAN_BUILD)/reports \
+  WORK_HOME=$(1) \
+  RESULTS_DIR=$(1)/results \
+  LOG_DIR=$(1)/logs \
+  REPORTS_DIR=$(1)/reports \
   OBJECTS_DIR=$(CHAN_BUILD)/objects \
   NUM_CORES=$(CHAN_CORES)
+CHAN_ORFS = $(call chan_orfs,$(CHAN_BUILD))
 
 .PHONY: chan-synth chan-floorplan chan-place chan-place-check chan-check chan-timing chan-early chan-ci chan-clean
-.PHONY: chan-cts chan-report chan-budget chan-grt chan-route chan-final chan-eco chan-views chan-image chan-backend chan-signoff
+.PHONY: chan-cts chan-report chan-budget chan-grt chan-route chan-final chan-leaves chan-eco chan-views chan-image chan-backend chan-signoff
 
 # ---------------------------------------------------------------------------
 # Implementation
@@ -51,25 +53,40 @@ chan-final:
 	$(CHAN_ORFS) do-gds
 	$(MAKE) --no-print-directory chan-budget CHAN_BUDGET_STAGE=6_final
 
-chan-backend: chan-cts chan-grt chan-route chan-final chan-eco chan-views
+chan-backend: chan-cts chan-grt chan-route chan-final chan-leaves chan-eco chan-views
+
+# ---------------------------------------------------------------------------
+# Late clock leaves on the routed partition
+# ---------------------------------------------------------------------------
+# Leaf buffers whose sinks arrive late because the tree builder hung them on
+# a far driver are moved to a nearer sibling of that driver, on a copy of
+# the routed and filled database of chan-final, in a folder of its own
+# (eco/hist_chan_leaves.tcl). The ECO then starts from that copy.
+CHAN_LEAVES := $(CHAN_BUILD)/leaves
+
+CHAN_LEAVES_ORFS = $(call chan_orfs,$(CHAN_LEAVES))
+
+chan-leaves:
+	rm -rf $(CHAN_LEAVES)/results $(CHAN_LEAVES)/logs
+	mkdir -p $(CHAN_LEAVES)/results
+	cp $(CHAN_BUILD)/results/6_1_fill.odb $(CHAN_BUILD)/results/6_1_fill.sdc $(CHAN_LEAVES)/results/
+	$(CHAN_LEAVES_ORFS) run RUN_SCRIPT=$(abspath eco/eco_extract.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_leaves_extract ECO_RESULTS=$(CHAN_LEAVES)/results
+	$(CHAN_LEAVES_ORFS) run RUN_SCRIPT=$(abspath eco/hist_chan_leaves.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_leaves ECO_RESULTS=$(CHAN_LEAVES)/results
+	$(CHAN_LEAVES_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_leaves_route ECO_RESULTS=$(CHAN_LEAVES)/results
 
 # ---------------------------------------------------------------------------
 # ECO on the routed partition
 # ---------------------------------------------------------------------------
-# The ECO repairs hold and electrical misses on the routed and filled
-# database of chan-final, which it leaves as it is, and routes the changes.
-# Its report and GDS are made in a folder of their own, and its results then
-# replace 6_final.*, which the views, the budget and sign-off read.
+# The ECO repairs hold and electrical misses on the database of chan-leaves,
+# which it leaves as it is, and routes the changes. Its report and GDS are
+# made in a folder of their own, and its results then replace 6_final.* of
+# the partition's build, which the views, the budget and sign-off read.
 CHAN_ECO := $(CHAN_BUILD)/eco
 
-CHAN_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CHAN_CONFIG) \
-  WORK_HOME=$(CHAN_ECO) \
-  RESULTS_DIR=$(CHAN_ECO)/results \
-  LOG_DIR=$(CHAN_ECO)/logs \
-  REPORTS_DIR=$(CHAN_ECO)/reports \
-  OBJECTS_DIR=$(CHAN_BUILD)/objects \
-  NUM_CORES=$(CHAN_CORES)
+CHAN_ECO_ORFS = $(call chan_orfs,$(CHAN_ECO))
 
 # $(1) ORFS command, $(2) its ECO twin, $(3) build folder, $(4) ECO folder,
 # $(5) the level's edits, $(6) folder for 6_final.* when not $(3)
@@ -90,7 +107,7 @@ define run_eco
 endef
 
 chan-eco:
-	$(call run_eco,$(CHAN_ORFS),$(CHAN_ECO_ORFS),$(CHAN_BUILD),$(CHAN_ECO),eco/hist_chan_eco.tcl)
+	$(call run_eco,$(CHAN_LEAVES_ORFS),$(CHAN_ECO_ORFS),$(CHAN_LEAVES),$(CHAN_ECO),eco/hist_chan_eco.tcl,$(CHAN_BUILD))
 	$(MAKE) --no-print-directory chan-budget CHAN_BUDGET_STAGE=6_final
 
 # Clock latency from the partition clock pin, for the top's tree and

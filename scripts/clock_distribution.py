@@ -52,9 +52,15 @@ def read_sinks(path):
     return sinks, points
 
 
+# The partition timed alone has its clock pin driven as the budget takes
+# it: by the top's branch buffer (flow/hist_chan/clock_budget.tcl).
+BUDGET_DRIVER = "sg13g2_buf_16"
+
+
 def sessions(args, scope, corners, work):
     args.scope = scope
     args.work = work
+    args.clock_driver = BUDGET_DRIVER if scope == "partition" else None
     if not args.reuse:
         top, plan, results = run_sessions(args, ["func"], corners, sinks=True)
         for (mode, corner), (figures, error) in zip(plan, results):
@@ -359,37 +365,44 @@ def read_budget(path):
     for corner, side, value in re.findall(r"set hist_chan_latency\((\w+),(\w+)\)\s+(\S+)", path.read_text()):
         budget[(corner, side)] = float(value)
     for corner in BUDGET_CORNERS:
-        for side in ("min", "max"):
+        for side in ("min", "max", "mean"):
             if (corner, side) not in budget:
                 raise FigureError(f"{path} gives no {side} latency at the {corner} corner")
     return budget
 
 
 def budget_section(budget, alone, flat, budget_path):
-    out = [f"The partition budget ``{budget_path}`` gives the latency from the partition clock pin, without "
-           "derates, over every flop and SRAM clock pin. The following table compares it with the partition "
-           "timed alone and with each of the four placements timed flat. A placement's latency is counted from "
-           "the first cells behind its clock pin and referred to the pin as the partition alone sees it, so "
-           "that the top's own branch is left out. Deviations are the placement's less the budget's, in ns.\n"]
+    out = [f"The partition budget ``{budget_path}`` gives the latency from the partition clock pin as the top's "
+           f"branch buffer ({BUDGET_DRIVER}) drives it, without derates: the minimum and maximum over every flop "
+           "and SRAM clock pin and the mean over the flops. The following table compares it with the partition "
+           "timed alone, with that driver at its clock pin, and with each of the four placements timed flat. A "
+           "placement's latency is counted from the first cells behind its clock pin and referred to the pin as "
+           "the partition alone sees it, so that the top's own branch is left out. Deviations are the "
+           "placement's less the budget's, in ns.\n"]
     rows = []
     for corner in BUDGET_CORNERS:
         sinks, points = alone[corner]
         entry = min(point["late"] for point in points.values())
-        rows.append([corner, "budget", number(budget[(corner, "min")]), number(budget[(corner, "max")]), "", ""])
-        low = min(sink["early"] for sink in sinks)
-        high = max(sink["late"] for sink in sinks)
-        rows.append([corner, "partition alone", number(low), number(high),
-                     f"{low - budget[(corner, 'min')]:+.3f}", f"{high - budget[(corner, 'max')]:+.3f}"])
+        rows.append([corner, "budget", number(budget[(corner, "min")]), number(budget[(corner, "mean")]),
+                     number(budget[(corner, "max")]), "", "", ""])
+
+        def row(source, own, shift):
+            low = min(sink["early"] for sink in own) - shift
+            flops = [sink["late"] for sink in own if not sink["cell"].startswith("RM_")]
+            mean = sum(flops) / len(flops) - shift
+            high = max(sink["late"] for sink in own) - shift
+            return [corner, source, number(low), number(mean), number(high),
+                    f"{low - budget[(corner, 'min')]:+.3f}", f"{mean - budget[(corner, 'mean')]:+.3f}",
+                    f"{high - budget[(corner, 'max')]:+.3f}"]
+
+        rows.append(row("partition alone", sinks, 0.0))
         flat_sinks, flat_points = flat[corner]
         for instance in sorted({sink["pin"].split("/")[0] for sink in flat_sinks if sink["pin"].startswith("u_chan")}):
             pin = min(point["late"] for name, point in flat_points.items() if name.startswith(instance + "/"))
             own = [sink for sink in flat_sinks if sink["pin"].startswith(instance + "/")]
-            low = min(sink["early"] for sink in own) - pin + entry
-            high = max(sink["late"] for sink in own) - pin + entry
-            rows.append([corner, instance, number(low), number(high),
-                         f"{low - budget[(corner, 'min')]:+.3f}", f"{high - budget[(corner, 'max')]:+.3f}"])
-    out.append(table(["Corner", "Source", "Min", "Max", "Min deviation", "Max deviation"], rows,
-                     right={2, 3, 4, 5}))
+            rows.append(row(instance, own, pin - entry))
+    out.append(table(["Corner", "Source", "Min", "Flop mean", "Max", "Min deviation", "Mean deviation",
+                      "Max deviation"], rows, right={2, 3, 4, 5, 6, 7}))
     return "\n".join(out)
 
 

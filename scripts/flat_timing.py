@@ -251,7 +251,7 @@ def session_plan(args, modes, corners):
     return top, plan
 
 
-def run_session(work, mode, corner, levels, sdc, libraries, sinks=False, hold_cells=False):
+def run_session(work, mode, corner, levels, sdc, libraries, sinks=False, hold_cells=False, clock_driver=None):
     """One sta session; returns its figures, or the reason why it failed."""
     if isinstance(levels, str):
         return None, levels
@@ -266,6 +266,8 @@ def run_session(work, mode, corner, levels, sdc, libraries, sinks=False, hold_ce
         environment["FLAT_SINKS"] = str(folder / "sinks.tsv")
     if hold_cells:
         environment["FLAT_HOLD_CELLS"] = str(folder / "hold_cells.tsv")
+    if clock_driver:
+        environment["FLAT_CLOCK_DRIVER"] = clock_driver
     log = folder / "sta.log"
     try:
         with open(log, "w") as output:
@@ -291,7 +293,8 @@ def run_sessions(args, modes, corners, sinks=False, hold_cells=False):
     args.work.mkdir(parents=True, exist_ok=True)
     top, plan = session_plan(args, modes, corners)
     with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 3))) as pool:
-        futures = [pool.submit(run_session, args.work, *entry, sinks, hold_cells) for entry in plan]
+        futures = [pool.submit(run_session, args.work, *entry, sinks, hold_cells,
+                               getattr(args, "clock_driver", None)) for entry in plan]
         results = [future.result() for future in futures]
     return top, [(mode, corner) for mode, corner, *_ in plan], results
 

@@ -139,6 +139,13 @@ foreach sdc $::env(FLAT_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# A partition timed alone may be given the driver that the top puts at its
+# clock pin, in place of its constraints' driver for unknown neighbours, as
+# its clock budget is taken (flow/hist_chan/clock_budget.tcl).
+if {[info exists ::env(FLAT_CLOCK_DRIVER)]} {
+  set_driving_cell -lib_cell $::env(FLAT_CLOCK_DRIVER) -pin X [get_ports clk]
+}
+
 # ---------------------------------------------------------------------------
 # Slack
 # ---------------------------------------------------------------------------
@@ -230,12 +237,50 @@ if {[info exists ::env(FLAT_HOLD_CELLS)]} {
 # ---------------------------------------------------------------------------
 # Latencies are written without derates, as the partition budget gives
 # them. Clock gates belong to the tree and are no sinks.
+# Root clock gate of a sink of the top: the first clock gate met on the way
+# back from its clock pin through buffers, delay cells and inverters, or "-"
+# for a sink that the clk port reaches without one. A sink inside a block
+# is given "-" too, since its block names its branch.
+proc root_gate {pin blocks} {
+  set name [get_full_name $pin]
+  foreach block $blocks {
+    if {[string match $block/* $name]} {
+      return "-"
+    }
+  }
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      fail "clock pin $name has no net"
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 0} {
+      if {[llength [get_ports -quiet -of_objects $net]] == 0} {
+        fail "clock net [get_full_name $net] of $name has no driver"
+      }
+      return "-"
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    set ref [get_property $cell ref_name]
+    if {[string match sg13g2_*lgcp* $ref]} {
+      return [get_full_name $cell]
+    }
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} $ref]} {
+      fail "clock path of $name passes $ref [get_full_name $cell]"
+    }
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  fail "clock path of $name deeper than 100 cells"
+}
+
 if {[info exists ::env(FLAT_SINKS)]} {
   unset_timing_derate
   set sinks [open $::env(FLAT_SINKS) w]
+  set blocks {}
   foreach {module netlist spef} [lrange $levels 3 end] {
     foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $module"] {
       puts $sinks "block\t[get_full_name $instance]"
+      lappend blocks [get_full_name $instance]
     }
   }
   foreach pin [all_registers -clock_pins] {
@@ -245,12 +290,13 @@ if {[info exists ::env(FLAT_SINKS)]} {
     }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
-      puts $sinks "sink\t[get_full_name $pin]\t$cell\t-\t-\t-\t-"
+      puts $sinks "sink\t[get_full_name $pin]\t$cell\t-\t-\t-\t-\t-"
       continue
     }
-    puts $sinks [format "sink\t%s\t%s\t%s\t%.4f\t%.4f\t%.4f" [get_full_name $pin] $cell \
+    puts $sinks [format "sink\t%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%s" [get_full_name $pin] $cell \
       [join [lsort [lmap clock $clocks {get_property $clock name}]] ,] \
-      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max] \
+      [root_gate $pin $blocks]]
   }
 
   # Clock pins of the root gates and the first cells behind each block's

@@ -145,6 +145,10 @@ reports-cases:
 	  $(PYTHON) scripts/clock_report.py $(CASE_CLOCK) --chan-views $(CHAN_HANDOFF) --work $(REPORT_CASES)/clock_limit \
 	  --skew-ns 0.10,\
 	  skew .* limit 0.1 ns)
+	$(call expect_fail,clock_balance_limit,\
+	  $(PYTHON) scripts/clock_report.py --scope flat $(DESIGN_RUNS) --work $(REPORT_CASES)/clock_balance \
+	  --balance-ns 0.001,\
+	  branch .* from the partition flops, limit 0.001 ns)
 	$(call expect_fail,hold_area_heavy,\
 	  $(ODB_PYTHON) scripts/hold_buffer_area.py case=tests/cases/hold_buffer_heavy.def,\
 	  of cell area)

@@ -144,3 +144,29 @@ proc mean_arrival {iterms corner} {
   }
   return [expr {$sum / [llength $iterms]}]
 }
+
+# Clock pin of each partition's branch buffer: the output that drives the
+# partition clock pin. The partition budget counts from there, since it is
+# taken with that buffer driving the pin (flow/hist_chan/clock_budget.tcl).
+proc partition_drivers {chan_pins} {
+  set drivers {}
+  foreach pin $chan_pins {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "no driver on the clock net of [$pin getName]"
+    }
+    lappend drivers $driver
+  }
+  return $drivers
+}
+
+# Mean late arrival at the partition flops at one corner: the mean arrival
+# at the branch buffers' outputs plus the budget's mean flop latency. A
+# budget without a mean (written before it had one) stops the caller.
+proc partition_flop_arrival {chan_pins corner} {
+  global hist_chan_latency
+  if {![info exists hist_chan_latency($corner,mean)]} {
+    error "the partition budget gives no mean latency at the $corner corner"
+  }
+  expr {[mean_arrival [partition_drivers $chan_pins] $corner] + $hist_chan_latency($corner,mean)}
+}

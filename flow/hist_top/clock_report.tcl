@@ -32,10 +32,11 @@ sta::worst_slack_cmd max
 # ---------------------------------------------------------------------------
 # Sinks by branch
 # ---------------------------------------------------------------------------
-# A partition pin stands for its flops and SRAMs: its arrival plus the
-# budget's minimum and maximum latency. Each top row gives its mean less
-# the partitions' mean flop arrival, which is the partition pin arrival
-# plus the budget's mean latency.
+# A partition pin stands for its flops and SRAMs: the arrival at its branch
+# buffer's output plus the budget's minimum and maximum latency, since the
+# budget counts from the pin as that buffer drives it. Each top row gives
+# its mean less the partitions' mean flop arrival, which is the branch
+# buffers' mean arrival plus the budget's mean flop latency.
 puts "Clock arrival from the clk port, $origin, ns"
 puts [format "%-6s %-9s %-5s %6s %8s %8s %8s %8s %8s" corner branch kind sinks min mean max spread offset]
 foreach corner $::env(CORNERS) {
@@ -48,8 +49,7 @@ foreach corner $::env(CORNERS) {
       lappend chan_pins [dict get $branches $branch]
     }
   }
-  set target [expr {[mean_arrival $chan_pins $corner] +
-    ($hist_chan_latency($corner,min) + $hist_chan_latency($corner,max)) / 2}]
+  set target [partition_flop_arrival $chan_pins $corner]
   puts [format "%-6s partition flops at %.3f ns mean" $corner $target]
   foreach branch [lsort [dict keys $branches]] {
     set root [dict get $branches $branch]
@@ -70,11 +70,13 @@ foreach corner $::env(CORNERS) {
       set last  -1e9
       set sum   0.0
       foreach iterm $iterms {
-        set early [clock_arrival $iterm $corner min]
-        set late  [clock_arrival $iterm $corner max]
         if {$kind eq "pin"} {
-          set early [expr {$early + $hist_chan_latency($corner,min)}]
-          set late  [expr {$late + $hist_chan_latency($corner,max)}]
+          set driver [lindex [partition_drivers [list $iterm]] 0]
+          set early [expr {[clock_arrival $driver $corner min] + $hist_chan_latency($corner,min)}]
+          set late  [expr {[clock_arrival $driver $corner max] + $hist_chan_latency($corner,max)}]
+        } else {
+          set early [clock_arrival $iterm $corner min]
+          set late  [clock_arrival $iterm $corner max]
         }
         set first [expr {min($first, $early)}]
         set last  [expr {max($last, $late)}]

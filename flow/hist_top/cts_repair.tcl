@@ -14,9 +14,10 @@ estimate_parasitics -placement
 # The tree builder ignores the partitions' internal latency, so the top's
 # branches end about one partition latency before the partition flops. Each
 # top branch gets delay cells right behind its root until its mean arrival
-# meets the partitions' pin arrival plus their mean latency from the budget.
-source $::env(TOP_CHAN_BUDGET)
-set chan_latency [expr {($hist_chan_latency(slow,min) + $hist_chan_latency(slow,max)) / 2}]
+# meets the partitions' branch buffer arrival plus their mean flop latency
+# from the budget. The flow sources this hook inside a procedure, so the
+# budget is read at global level, where partition_flop_arrival finds it.
+uplevel #0 [list source $::env(TOP_CHAN_BUDGET)]
 
 set branches [clock_branches]
 set chan_pins {}
@@ -25,7 +26,7 @@ foreach branch [dict keys $branches] {
     lappend chan_pins [dict get $branches $branch]
   }
 }
-set target [expr {[mean_arrival $chan_pins slow] + $chan_latency}]
+set target [partition_flop_arrival $chan_pins slow]
 puts [format "Clock: partition flops at %.3f ns mean, slow corner" $target]
 
 # Delay cells, longest first
