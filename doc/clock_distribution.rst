@@ -36,7 +36,7 @@ top in section 7.1 shows where the built tree departs from this plan:
   clock driver sees is given in *Histogrammer: integration notes*,
   section 12.4.
 * The four partition branch nets run on Metal2 and Metal3, where the
-  double-width rule does not apply. They are the same length within 6%.
+  double-width rule does not apply. They are the same length within 5%.
 * The calibration table's gate stands beside the table, about 850 um west
   of the centre, and its branch is short.
 
@@ -96,14 +96,14 @@ grouped by partition, by top branch and by SRAM in section 7.3, at the slow,
 typical and fast corners.
 
 At the slow corner (``make clock-distribution`` on the layouts of commit
-822ff8e) the insertion is 2.826 ns against the specification's 5.1 ns and
-the skew over every sink of the core domain 0.546 ns against 0.7 ns. The
-largest transition at a sink is 0.100 ns. The AXI4-Lite read data registers
-are the latest sinks and the partition flops the earliest, so the skew is
-mostly the difference between the top's branches and the partitions. The
-balance step of section 4.3 brings the two within 0.065 ns in the flow's
-extraction, but flat on the sign-off extraction the top's flops still
-arrive 0.22 to 0.34 ns after the partition flops.
+aab1b48) the insertion is 2.515 ns against the specification's 5.1 ns and
+the skew over every sink of the core domain 0.352 ns against 0.7 ns. The
+largest transition at a sink is 0.097 ns. The skew is set by the ``clk_axi``
+branch: its AXI4-Lite read data registers at the ports are the latest sinks
+(2.51 ns), and one of its registers, ``u_regs/fire_offset[51]``, the
+earliest (2.163 ns). ``make clock-report`` gives each top branch's mean
+against the partitions' mean flop arrival, flat: every branch lies within
+0.039 ns of it at the slow corner (section 4.3).
 
 3. Root gating
 ==============
@@ -112,11 +112,12 @@ Each partition branch passes its root gate and a branch buffer before the
 balanced tree of the partition begins at its pin. Section 7.4 gives the
 arrival at each gate's clock input, the gate's own delay and the arrival
 behind each partition pin. At the slow corner a partition gate takes 0.14
-to 0.16 ns, against 0.18 ns for the buffer that starts the ungated branch,
+to 0.16 ns, against 0.16 ns for the buffer that starts the ungated branch,
 so the gating adds no delay ahead of the partitions over an ungated root.
-Of the 0.66 to 0.71 ns from a gate's input to the first cells behind its
+Of the 0.69 to 0.70 ns from a gate's input to the first cells behind its
 partition pin, the rest is the delay cell and buffer that the balance pass
-added to every partition branch, the branch buffer and its 360 um of wire.
+added to every partition branch, the branch buffer and its 320 to 330 um of
+wire.
 
 4. Partition latency budget
 ===========================
@@ -146,34 +147,36 @@ it put the partition flops about 0.13 ns later than flat timing found them.
 ---------------------------------
 
 Section 7.6 compares the budget with the partition timed alone on the
-sign-off extraction and with each of the four placements timed flat. The
-sign-off extraction reads the slow corner with about 12% more capacitance
-than the flow's, so the partition alone comes out 0.035 ns (minimum) and
-0.062 ns (maximum) later than its budget at the slow corner. The four
-placements lie within 0.034 ns of the budget at the slow corner and within
-0.014 ns at the fast corner. The placements differ from each other by less
-than 0.01 ns, because every partition pin is reached through a branch of the
-same length.
+sign-off extraction, with the same driver at its clock pin, and with each
+of the four placements timed flat. The sign-off extraction reads the slow
+corner with about 12% more capacitance than the flow's, so at the slow
+corner the partition alone comes out 0.022 to 0.034 ns later than the
+budget, and the placements, whose first cells see the slew of the top's
+branch net, 0.053 to 0.070 ns later. At the fast corner all lie within
+0.023 ns of it. The placements differ from each other by less than 0.01 ns,
+because every partition pin is reached through a branch of the same length.
 
 4.3 How the top builds to it
 ----------------------------
 
-The top's tree repair step reads the budget file and takes the mean of the
-slow minimum and maximum as the partition's latency. Each top branch gets
-delay cells behind its root until its mean arrival meets the partitions' pin
-arrival plus that latency, within 0.05 ns. The step works on placement
-estimates, and extracted, the partition pins arrived about 0.18 ns earlier
-and the top's branches about 0.2 ns later, which leaves the top's flops about
-0.3 ns after the partition flops (section 7.3). The top's ECO therefore
-balances its branches again on the routed database, to the partitions' mean
-flop arrival taken from the flow's extraction, and where a top branch
-cannot be made earlier, delays the four partition branches alike. On the
-final top every branch lies within 0.065 ns of the partition flops in the
-flow's extraction (*Third pass*, section 2.4). The pass aims at the middle of
-the budget's minimum and maximum (1.29 ns at the slow corner), whereas the
-partition's flops average 1.26 ns from its pin, and the flow's extraction
-puts the partition pins about 0.15 ns later than the flat extraction does,
-so flat the top's flops stay 0.22 to 0.34 ns late (section 7.3).
+The top's tree step (``flow/hist_top/cts_repair.tcl``) takes the partition
+flops at the mean arrival at the four branch buffers' outputs plus the
+budget's mean flop latency, and gives each top branch delay cells behind its
+root until its mean arrival meets that, within 0.05 ns, from placement
+estimates. The balance pass (``make top-balance``) measures the same on the
+routed top in the flow's extraction and resizes, removes or adds root
+stages, and where a top branch cannot be made earlier it delays the four
+partition branches alike. On the final top it met 0.10 ns after two rounds,
+at most +0.057 ns off in the flow's extraction.
+
+Timed flat on the sign-off extraction (``make clock-report``), the top
+branches lie 0.039 ns ahead of the partitions' mean flop arrival (2.380 ns)
+to 0.004 ns after it at the slow corner, and 0.005 to 0.050 ns ahead of it
+at the fast corner. Until the fourth pass the budget was taken with the
+partition's ``sg13g2_buf_4`` at the pin and the pass aimed at the middle of
+the budget's minimum and maximum, and flat the top's flops arrived 0.22 to
+0.34 ns after the partition flops (*Fourth pass*, section 2.1).
+
 The top's constraints do not read the budget, because the partition's
 Liberty views carry its clock latency in their arcs.
 
@@ -185,8 +188,8 @@ workload and idle runs. The tree is every buffer, delay cell, dummy load and
 gate that the query of section 7.1 finds on the clock nets, and its power
 includes the switching of the clock wire and of the sink clock pins, which
 the timer books to the driving cell. The flops' own clock power is counted
-with the flops. On the layouts of commit 822ff8e the tree draws 40.8% of
-the block's standard-cell power in the workload run and 50.3% of it in
+with the flops. On the layouts of commit aab1b48 the tree draws 40.7% of
+the block's standard-cell power in the workload run and 50.4% of it in
 idle, where the trunk, the ungated branch and ``clk_axi`` keep running. The
 power runs are the sign-off command's, at the typical corner, which is the
 corner that the specification names for power.

@@ -306,6 +306,21 @@ was fixed at its cause, and both levels were rebuilt from the floorplan
        each partition spread 0.302 ns at the slow corner in the flat,
        extracted clock report, against the 0.30 ns share of section 12.2.
        The budget, from the flow's extraction, reads 0.275 ns.
-     - None yet. The flat skew (0.546 ns) is within 0.7 ns, and the item
-       stands open with its figure.
-     - ``make clock-report``: fails on the 0.30 ns share.
+     - Two leaf buffers of the filter hung on a driver 300 um away while a
+       sibling of that driver stood 40 um from them. A step ahead of the
+       partition ECO moves late leaves to a nearer sibling with room
+       (*Fourth pass*, section 2.2).
+     - ``make clock-report``: 0.183 ns per partition at the slow corner.
+   * - L-12
+     - medium
+     - Flat and extracted, the top's own flops arrived 0.22 to 0.34 ns
+       after the partition flops, where the balance pass read 0.065 ns.
+       The partition budget was taken with the partition's
+       ``sg13g2_buf_4`` at its clock pin, which put the partition flops
+       about 0.13 ns late, and the pass aimed at the budget's middle.
+     - The budget is taken with the top's branch buffer at the pin and
+       gives a mean flop latency, and the top counts it from the branch
+       buffer's output. ``make clock-report`` judges each branch flat.
+     - ``make clock-report``: branches -0.039 to +0.004 ns at the slow
+       corner; it failed on the third pass's layouts (+0.233 to
+       +0.314 ns).

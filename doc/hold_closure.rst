@@ -67,19 +67,20 @@ has at least 2.0 ns of setup slack.
 3. Results
 ==========
 
-On the layouts of commit 822ff8e (``make hold-closure``), hold cells take
-2.06% of the partition's standard-cell area and 2.87% of the top's, against
+On the layouts of commit aab1b48 (``make hold-closure``), hold cells take
+2.06% of the partition's standard-cell area and 3.00% of the top's, against
 the specification's 10% at each level. In the partition nearly half of them
-(160 of 347) sit on SRAM inputs. In the top the largest classes are scan
-paths, input ports and SRAM inputs. The worst flat hold slack is +0.073 ns
-in mode ``func``, on an SRAM write data input of the even bank in each
-partition, and +0.037 ns in mode ``shift``, from ``s_axil_bready`` into the
-AXI4-Lite slave's write handshake registers.
+(160 of 347) sit on SRAM inputs. In the top the largest classes are input
+ports, scan paths and SRAM inputs (152, 144 and 131 cells). The worst flat
+hold slack is +0.064 ns in both modes, on the scan data input of
+``u_tracker/angle[11]`` from ``u_mapper/offset_read[4]``, a link of a scan
+chain that mode ``func`` times as well. The worst inside a partition is
++0.075 ns, on an SRAM write data input of the odd bank.
 
 None of the twenty worst setup paths of either level or of the flat design
 passes a hold cell. The partition's worst setup path, into an SRAM write
 data input, is set by its buffer chain and a weak driver of a long net, not
-by hold cells (*Third pass*, section 2.2).
+by hold cells (*Third pass*, section 2.2; *Fourth pass*, section 4.3).
 
 4. What was run
 ===============

@@ -181,7 +181,7 @@ levels, because a cell in a partition sees the drops of both grids in series:
 2.0% (21.6 mV at 1.08 V) inside a partition and 1.0% (10.8 mV) in the top,
 counted from the block's TopMetal2 pins. The drop in the SoC grid up to those
 pins must be budgeted by the SoC on top of the 3%. The sign-off runs of the
-layouts of commit 822ff8e, with the partition's Metal5 straps, read 0.13% in
+layouts of commit aab1b48, with the partition's Metal5 straps, read 0.13% in
 the partition and 0.09% in the top.
 
 9. Floorplan and keep-outs

@@ -106,7 +106,7 @@ define run_eco
 	done
 endef
 
-chan-eco:
+chan-eco: chan-leaves
 	$(call run_eco,$(CHAN_LEAVES_ORFS),$(CHAN_ECO_ORFS),$(CHAN_LEAVES),$(CHAN_ECO),eco/hist_chan_eco.tcl,$(CHAN_BUILD))
 	$(MAKE) --no-print-directory chan-budget CHAN_BUDGET_STAGE=6_final
 

@@ -225,3 +225,15 @@ rounds in the flow's extraction (*Third pass*, section 2.4). The partition
 ECO was run again with the fixed clock wires, and both levels were signed
 off. Flat and extracted, the top's flops still arrive 0.22 to 0.34 ns after
 the partition flops, as this record expected, and the item stands open.
+
+8. Fourth pass
+==============
+
+The flat miss of section 7 came from the partition budget, which was taken
+with the partition's ``sg13g2_buf_4`` at its clock pin and put the
+partition flops about 0.13 ns late, and from aiming at the budget's middle.
+With the budget taken as the top's branch buffer drives the pin, a mean
+flop latency, and the target counted from the branch buffers' outputs, the
+pass met 0.10 ns after two rounds in the flow's extraction, and flat on the
+sign-off extraction every branch lies within 0.039 ns of the partition
+flops at the slow corner (*Fourth pass*, sections 2.1 and 4.3).

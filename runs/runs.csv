@@ -54,3 +54,6 @@ hist_chan_signoff_third,partition,signoff,0.011,0.00,0.072,0,0,274562,ECO holds 
 hist_top_signoff_outline,top,signoff,0.351,0.00,0.079,0,0,270630,die on the partition outline with the balance pass; six pins over 300 fF (electrical fails)
 hist_top_signoff_third,top,signoff,0.331,0.00,0.079,0,0,270946,long nets split in the ECO; SIGNOFF OPEN on the mutant bar only; flat setup +0.018 ns and hold +0.037 ns
 hist_release_third,top,signoff,0.331,0.00,0.079,0,0,270946,make signoff on a clean clone of 822ff8e in 81 min; DEFs equal and GDS equal by strmcmp; every figure equal; top record item fails on the figures recorded after the commit
+hist_chan_leaves_fourth,partition,eco,-0.041,0.00,-0.028,0,,,flow extraction after the leaf step moved two late leaves; before the ECO
+hist_chan_signoff_fourth,partition,signoff,0.012,0.00,0.074,0,0,274553,budget with the top's branch buffer; leaf step ahead of the ECO; SIGNOFF PASS; spread 0.183 ns flat
+hist_top_signoff_fourth,top,signoff,0.310,0.00,0.063,0,0,271197,tree and balance to the branch buffers plus the mean latency; SIGNOFF OPEN on the mutant bar only; flat branches -0.039 to +0.004 ns

@@ -7,18 +7,18 @@ hist_chan,bench_idle_start_ns,6447
 hist_chan,bench_photons_per_cycle,4
 hist_chan,bench_sustained_end_ns,108245
 hist_chan,bench_sustained_start_ns,7673
-hist_chan,cell_area_um2,274562
+hist_chan,cell_area_um2,274553
 hist_chan,core_area_um2,1.09245e+06
 hist_chan,die_area_um2,1.12018e+06
 hist_chan,excepted_endpoints,0
 hist_chan,exceptions,2
-hist_chan,hold_slack_ns,0.071732
+hist_chan,hold_slack_ns,0.073747
 hist_chan,period_ns,8.7
-hist_chan,power_mw,40.4462
-hist_chan,setup_slack_ns,0.010612
+hist_chan,power_mw,40.4173
+hist_chan,setup_slack_ns,0.011773
 hist_chan,synth_cells,16063
 hist_chan,timed_endpoints,9678
-hist_chan,wire_length_um,1.10437e+06
+hist_chan,wire_length_um,1.10356e+06
 hist_top,bench_close_latency_cycles,542
 hist_top,bench_early_end_close_latency_cycles,541
 hist_top,bench_edge_close_latency_cycles,542
@@ -27,16 +27,16 @@ hist_top,bench_idle_start_ns,6447
 hist_top,bench_photons_per_cycle,4
 hist_top,bench_sustained_end_ns,108245
 hist_top,bench_sustained_start_ns,7673
-hist_top,cell_area_um2,270946
+hist_top,cell_area_um2,271197
 hist_top,core_area_um2,5.44141e+06
 hist_top,die_area_um2,5.54665e+06
 hist_top,excepted_endpoints,32
 hist_top,exceptions,6
-hist_top,hold_slack_ns,0.07915
+hist_top,hold_slack_ns,0.063489
 hist_top,max_delays_ns,8.7
 hist_top,period_ns,8.7
-hist_top,power_mw,185.915
-hist_top,setup_slack_ns,0.331402
+hist_top,power_mw,185.802
+hist_top,setup_slack_ns,0.309992
 hist_top,synth_cells,11643
 hist_top,timed_endpoints,13973
-hist_top,wire_length_um,1.29875e+06
+hist_top,wire_length_um,1.29648e+06

@@ -179,7 +179,8 @@ def top_tree_section(tree):
                       "Partition pins", "Buffers", "Delay cells", "Levels"], rows,
                      right={5, 6, 7, 8, 9, 10}))
 
-    out.append("Each partition branch runs from its gate through one buffer to the partition clock pin, as "
+    out.append("Each partition branch runs from its gate through the stages that the balance pass added and "
+               "its branch buffer to the partition clock pin, as "
                "given in the following table.\n")
     rows = []
     for block in tree["blocks"]:

@@ -12,30 +12,28 @@ built in IHP SG13G2 for 115 MHz (8.70 ns) at the slow corner, with 18 SRAMs.
 
 ![Routed top level: four partitions around the spine](runs/hist_top_layout.png)
 
-The design is **not signed off**. This is release 1.0. Its layouts were
-built from commit 822ff8e, which `make signoff` rebuilds from a clean
-checkout (`runs/release_1.0.rst`). The partition's whole sign-off ends
-SIGNOFF PASS. The top's ends SIGNOFF OPEN, with only its mutant bar open
-(25 of 30 caught, 26 needed): the five survivors change no port, and the
-sign-off proofs leave them undecided even with `patience = 12`, so their
-item in `signoff/pending` carries a `tool:` reason and `make
-masking-checks` (in CI) stands in, showing on all ten bench runs that their
-effects stay inside the design (`runs/hist_top_mutants.rst`). Two of the
-project's own checks stay open: the partition's clock spread of 0.302 ns
-against its 0.30 ns share, and the top's own flops, which flat timing
-clocks 0.22 to 0.34 ns after the partition flops although the balance pass
-meets 0.10 ns in the flow's extraction. The open items are listed in
-`signoff/pending`.
+The design is **not signed off**. Its layouts were built from commit
+aab1b48 in the fourth pass (`runs/signoff_fourth_pass.rst`); release 1.0
+(`runs/release_1.0.rst`) was the third pass. The partition's whole sign-off
+ends SIGNOFF PASS. The top's ends SIGNOFF OPEN, with only its mutant bar
+open (25 of 30 caught, 26 needed): the five survivors change no port, and
+the sign-off proofs leave them undecided, with `patience = 12` too and again
+in this pass, so their item in `signoff/pending` carries a `tool:` reason
+and `make masking-checks` (in CI) stands in, showing on all ten bench runs
+that their effects stay inside the design (`runs/hist_top_mutants.rst`).
+Every one of the project's own checks passes on these layouts, the flat
+clock balance and the partition's clock spread included.
+`make signoff` has not yet been run from a clean clone of this pass; the
+clean rebuild of release 1.0 reproduced the third pass
+(`runs/release_1.0.rst`, section 4).
 
 ## Targets and results
 
 The RTL is frozen at commit d218f08 (`runs/rtl_freeze.rst`). Each figure
-below names the run that produced it; the runs are recorded in
-`runs/signoff_third_pass.rst`. `make signoff` on a clean clone of commit
-822ff8e rebuilt both levels with the same layouts and figures in 81 minutes
-(`runs/release_1.0.rst`, section 4). Figures of the top rest on the partition's
-abstract views, and the flat figures on both levels' extracted netlists
-read from the hand-off views.
+below names the run that produced it, on the layouts built from commit
+aab1b48; the runs are recorded in `runs/signoff_fourth_pass.rst`. Figures
+of the top rest on the partition's abstract views, and the flat figures on
+both levels' extracted netlists read from the hand-off views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,24 +46,24 @@ read from the hand-off views.
 | Top die area | at most 5,591,000 um2 | 5,546,649 um2 | top sign-off `goals` |
 | Channel between partitions | at most 40 um | 20.16 um | `make top-check` |
 | Partition sign-off | SIGNOFF PASS | PASS, 30 checks | `make chan-signoff` |
-| Partition setup, slow corner | slack at least 0 | +0.011 ns | partition sign-off (`runs/signoff.csv`) |
-| Partition hold, fast corner | slack at least 0 | +0.072 ns | partition sign-off |
+| Partition setup, slow corner | slack at least 0 | +0.012 ns | partition sign-off (`runs/signoff.csv`) |
+| Partition hold, fast corner | slack at least 0 | +0.074 ns | partition sign-off |
 | Partition DRC, LVS, antennas | clean | clean | partition sign-off |
 | Partition static IR drop | at most 2.0% | 0.13% | partition sign-off |
-| Top sign-off | SIGNOFF PASS | OPEN, 29 checks pass, mutants open (`tool:`) | `make top-signoff` |
-| Top setup, slow corner | slack at least 0 | +0.331 ns | top sign-off |
-| Top hold, fast corner | slack at least 0 | +0.079 ns | top sign-off |
+| Top sign-off | SIGNOFF PASS | OPEN, 30 checks pass, mutants open (`tool:`) | `make top-signoff` |
+| Top setup, slow corner | slack at least 0 | +0.310 ns | top sign-off |
+| Top hold, fast corner | slack at least 0 | +0.063 ns | top sign-off |
 | Top DRC, LVS, antennas | clean | clean | top sign-off |
 | Top static IR drop | at most 1.0% | 0.09% | top sign-off |
-| Flat setup, slow corner | slack at least 0 | +0.018 ns | `make flat-timing` |
-| Flat hold, fast corner | slack at least 0 | +0.037 ns (shift), +0.073 ns (func) | `make flat-timing` |
-| Flat insertion, clk to every sink | at most 5.1 ns | 2.826 ns | `make clock-report` |
-| Flat skew, all core sinks | at most 0.7 ns | 0.546 ns | `make clock-report` |
-| Partition insertion from its pin | at most 2.4 ns | 1.491 ns | `make clock-report-partition` |
-| Partition skew | at most 0.30 ns | 0.302 ns (open) | `make clock-report-partition` |
-| Top branches against partition flops | within 0.10 ns | 0.065 ns in the flow's extraction, 0.22 to 0.34 ns flat (open) | `make top-balance`, `make clock-report` |
-| Hold buffers | under 10% of cell area | 2.06% partition, 2.87% top | `make hold-area` |
-| Idle standard-cell power | at most 15% of full load | 7.94% (7.70 of 97.05 mW) | `make idle-power` |
+| Flat setup, slow corner | slack at least 0 | +0.019 ns | `make flat-timing` |
+| Flat hold, fast corner | slack at least 0 | +0.064 ns (func and shift) | `make flat-timing` |
+| Flat insertion, clk to every sink | at most 5.1 ns | 2.515 ns | `make clock-report` |
+| Flat skew, all core sinks | at most 0.7 ns | 0.352 ns | `make clock-report` |
+| Partition insertion from its pin | at most 2.4 ns | 1.372 ns | `make clock-report-partition` |
+| Partition skew | at most 0.30 ns | 0.183 ns alone, 0.183 ns flat | `make clock-report-partition`, `make clock-report` |
+| Top branches against partition flops | within 0.10 ns | -0.039 to +0.004 ns flat, slow corner | `make clock-report` |
+| Hold buffers | under 10% of cell area | 2.06% partition, 3.00% top | `make hold-area` |
+| Idle standard-cell power | at most 15% of full load | 7.96% (7.72 of 96.94 mW) | `make idle-power` |
 | Scan shift, ten chains at 25 MHz | every chain | all ten pass | `make scan-shift-top` |
 | Four-state reset simulation | no unknown control output | pass | `make reset-xsim` |
 | Slew and load limits | none over | none over, both levels | sign-off `electrical` |
@@ -91,7 +89,7 @@ Other targets:
 | `make model` | Murphi model checks (needs `rumur`, outside CI) |
 | `make chan-place`, `make chan-backend` | partition flow through placement, then to GDS, ECO and views |
 | `make top-place`, `make top-backend` | top flow through placement, then to GDS and ECO |
-| `make chan-eco`, `make top-eco` | the scripted ECO on a level's routed database (the top's runs `make top-balance` first, which balances its clock branches to the partition flops) |
+| `make chan-eco`, `make top-eco` | the scripted ECO on a level's routed database (the partition's runs `make chan-leaves` first, which moves late clock leaves to a nearer driver; the top's runs `make top-balance` first, which balances its clock branches to the partition flops) |
 | `make chan-signoff`, `make top-signoff` | whole sign-off of a level |
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, then sign-off and the checks below (about 90 minutes) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff`, with a manifest of sizes, checksums and commits |
