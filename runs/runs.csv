@@ -57,3 +57,4 @@ hist_release_third,top,signoff,0.331,0.00,0.079,0,0,270946,make signoff on a cle
 hist_chan_leaves_fourth,partition,eco,-0.041,0.00,-0.028,0,,,flow extraction after the leaf step moved two late leaves; before the ECO
 hist_chan_signoff_fourth,partition,signoff,0.012,0.00,0.074,0,0,274553,budget with the top's branch buffer; leaf step ahead of the ECO; SIGNOFF PASS; spread 0.183 ns flat
 hist_top_signoff_fourth,top,signoff,0.310,0.00,0.063,0,0,271197,tree and balance to the branch buffers plus the mean latency; SIGNOFF OPEN on the mutant bar only; flat branches -0.039 to +0.004 ns
+hist_release_fourth,top,signoff,0.310,0.00,0.063,0,0,271197,make signoff on a clean clone of 6234364 in 79 min; DEFs equal and GDS equal by strmcmp; every figure equal; exit 0

@@ -175,12 +175,47 @@ five survivors (12, 18, 19, 21 and 28), 25 of 30 caught. Its item stays in
 ``signoff/pending`` with its ``tool:`` reason, and ``make masking-checks``
 stands in (*Top mutant survivors*).
 
-6. Not checked
+6. Stricter antenna deck
+========================
+
+The stricter copy of the kit's antenna deck that the sign-off command's
+notes give (``signoff help closing``: the kit's deck counts a driver that
+only a higher metal joins, and the copy does not) was run by hand with KLayout on the top's merged GDS,
+the four partitions included, in about six minutes. It marked four gate
+areas at two places near the east edge of the spine, with cumulative
+ratios of 197.8 and 200.2 against the rule's 200, each marked on Metal4 or
+Metal5 and above (14 markers). Those notes allow ratios up to 220 to stand,
+and sign-off's own antenna check passes. The run is not part of any make
+target.
+
+7. Not checked
 ==============
 
-Sign-off's DRC did not check density, and the stricter copy of the kit's
-antenna deck was not run on either GDS in this pass. The leaf step's rule
+Sign-off's DRC did not check density. The leaf step's rule
 was judged on this partition only, where it moved two leaves. On the third
 pass's partition 19 other leaves stood over 150 um from their driver with a
 sibling at less than half that distance; they were not late, and the step
 leaves them where the tree builder hung them.
+
+8. Rebuild from a clean clone
+=============================
+
+``make signoff CORES=6`` on a clean clone of commit 6234364, with an empty
+home folder and its build folder empty, was left alone and ended with exit
+code 0 after 79 minutes. The partition's leaf step moved the same two
+leaves, and the top's balance pass made the same edits in two rounds. The
+routed DEFs of both levels are equal byte for byte to the working build's,
+the GDS of both levels are equal by ``strmcmp``, and the partition's views
+and budget file are equal byte for byte. Every sign-off figure of both
+levels is equal except the RTL simulation time, and the 41 figures that the
+project's own checks print in both builds are equal. The generated figure
+includes differ only in the commit that they name (6234364 in the clone,
+aab1b48 here, whose layout inputs are the same). In the clone the
+partition ends SIGNOFF PASS and the top SIGNOFF OPEN on its mutant bar
+alone, with ``record`` passing on both; ``lock`` is not applicable there,
+because the clone has no specification lock beside it. The runs of ``make
+signoff`` in the clone were the two sign-off runs, the hand-off, the reset
+and scan shift simulations, flat timing, the clock report, hold area, idle
+power and the figures; ``make clock-report-partition`` and ``make
+top-check`` are not among them (the floorplan check runs inside ``make
+top-place``).

@@ -23,9 +23,10 @@ and `make masking-checks` (in CI) stands in, showing on all ten bench runs
 that their effects stay inside the design (`runs/hist_top_mutants.rst`).
 Every one of the project's own checks passes on these layouts, the flat
 clock balance and the partition's clock spread included.
-`make signoff` has not yet been run from a clean clone of this pass; the
-clean rebuild of release 1.0 reproduced the third pass
-(`runs/release_1.0.rst`, section 4).
+`make signoff` on a clean clone of commit 6234364 rebuilt both layouts
+equal to these (DEFs byte for byte, GDS by `strmcmp`) with every sign-off
+and own-check figure equal, in 79 minutes (`runs/signoff_fourth_pass.rst`,
+section 8).
 
 ## Targets and results
 
@@ -91,7 +92,7 @@ Other targets:
 | `make top-place`, `make top-backend` | top flow through placement, then to GDS and ECO |
 | `make chan-eco`, `make top-eco` | the scripted ECO on a level's routed database (the partition's runs `make chan-leaves` first, which moves late clock leaves to a nearer driver; the top's runs `make top-balance` first, which balances its clock branches to the partition flops) |
 | `make chan-signoff`, `make top-signoff` | whole sign-off of a level |
-| `make signoff` | both levels from a clean checkout to GDS, ECOs included, then sign-off and the checks below (about 90 minutes) |
+| `make signoff` | both levels from a clean checkout to GDS, ECOs included, then sign-off and the checks below (about 80 minutes) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff`, with a manifest of sizes, checksums and commits |
 | `make flat-timing`, `make clock-report`, `make hold-area`, `make idle-power` | the project's own checks of the targets that sign-off does not measure, read from `build/handoff` |
 | `make top-check`, `make top-port-report` | the top's floorplan check (channels, spine, clock pin distances) and the distance from every port to its register |
