@@ -88,7 +88,9 @@ paths out of them 0.16 ns at the fast corner.
   fast corner. ``flat_timing.tcl`` writes each top sink's root gate for it.
   On the third pass's layouts the check failed on every branch, from
   +0.233 ns (calibration table) to +0.314 ns (point FIFO) at the slow
-  corner. ``make reports-cases`` gained a case that tightens the limit.
+  corner. ``make reports-cases`` gained a case that tightens the limit;
+  on the final layouts all 16 cases failed as expected, this one on the
+  AXI branch at -0.010 ns against a limit of 0.001 ns.
 * The partition timed alone for *Histogrammer: clock distribution*
   section 7.6 has the same ``sg13g2_buf_16`` at its clock pin as the budget.
 * ``scripts/worst_paths.py`` writes the worst paths record
