@@ -92,7 +92,7 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # ---------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pin_constraints.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/port_regions.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/reset_tree.tcl
 export PRE_RESIZE_TCL                = $(TOP_ROOT)/flow/hist_chan/region_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(TOP_FLOW)/supply_connect.tcl
@@ -103,6 +103,15 @@ export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export SKIP_REPORT_METRICS           = 1
+
+# Scan chains 8 (south half) and 9 (north half) of the spine, both from the
+# pins on the west edge
+export SCAN_CHAINS     = 8 9
+export SCAN_SPLIT_AXIS = y
+export SCAN_PIN_EDGE   = west
+
+# Spare gates for metal-only ECOs, about 1% of the routed top's own cells
+export SPARE_GROUPS = 16
 
 # ---------------------------------------------------------------------------
 # Repair

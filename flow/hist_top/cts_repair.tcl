@@ -63,7 +63,7 @@ foreach branch [dict keys $branches] {
     }
     insert_buffer -buffer_cell [lindex $delay_cells 0] -net [sta::find_net [$root getName]] \
       -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_${branch}_delay -net_name clock_${branch}_delay
+      -buffer_name clock_${branch}_delay_$step -net_name clock_${branch}_delay_$step
     foreach iterm [$root getITerms] {
       if {[$iterm isInputSignal]} {
         set inserted [[$iterm getInst] getName]
@@ -103,10 +103,11 @@ foreach branch {datapath table} {
   }
   set mean [mean_arrival $flops slow]
   foreach iterm $srams {
+    set sram [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
     set arrival [clock_arrival $iterm slow max]
     if {$mean - $arrival > 0.15} {
       insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [sta::find_pin [$iterm getName]] \
-        -buffer_name clock_sram_delay -net_name clock_sram_delay
+        -buffer_name clock_${sram}_delay -net_name clock_${sram}_delay
       estimate_parasitics -placement
     }
     puts [format "Clock: %-36s %.3f ns, flops of its branch %.3f ns" [$iterm getName] \
