@@ -106,8 +106,11 @@ define run_eco
 	done
 endef
 
+# CHAN_ECO_INTO names another build folder to receive 6_final.*, for a trial.
+CHAN_ECO_INTO ?= $(CHAN_BUILD)
+
 chan-eco: chan-leaves
-	$(call run_eco,$(CHAN_LEAVES_ORFS),$(CHAN_ECO_ORFS),$(CHAN_LEAVES),$(CHAN_ECO),eco/hist_chan_eco.tcl,$(CHAN_BUILD))
+	$(call run_eco,$(CHAN_LEAVES_ORFS),$(CHAN_ECO_ORFS),$(CHAN_LEAVES),$(CHAN_ECO),eco/hist_chan_eco.tcl,$(CHAN_ECO_INTO))
 	$(MAKE) --no-print-directory chan-budget CHAN_BUDGET_STAGE=6_final
 
 # Clock latency from the partition clock pin, for the top's tree and
@@ -153,10 +156,11 @@ chan-views:
 
 # Layout picture for the README and the run records
 chan-image:
-	klayout -zz -r flow/hist_chan/layout_image.py \
+	klayout -zz -r flow/common/layout_image.py \
 	  -rd gds=$(CHAN_BUILD)/results/6_final.gds \
+	  -rd spares=$(CHAN_BUILD)/results/6_final.def \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  -rd png=runs/hist_chan_layout.png
+	  -rd size=900x600 -rd png=runs/hist_chan_layout.png
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -185,10 +185,11 @@ top-image:
 
 # Picture of the routed top for the README and the run records
 top-layout-image:
-	klayout -zz -r flow/hist_top/routed_image.py \
+	klayout -zz -r flow/common/layout_image.py \
 	  -rd gds=$(TOP_BUILD)/results/6_final.gds \
+	  -rd spares=$(TOP_BUILD)/results/6_final.def \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  -rd png=runs/hist_top_layout.png
+	  -rd size=900x716 -rd png=runs/hist_top_layout.png
 
 top-early:
 	$(SIGNOFF) run signoff/hist_top.toml --early $(TOP_BUILD)/results/3_place.odb --out $(TOP_BUILD)/early

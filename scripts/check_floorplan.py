@@ -3,6 +3,7 @@
 # ===========================================================================
 
 import os
+import re
 import sys
 
 import odb
@@ -181,10 +182,18 @@ def check_partition():
     # ---------------------------------------------------------------------------
     # Scan chains
     # ---------------------------------------------------------------------------
+    # Spare flops stand outside the chains, with their clock held by a tie cell.
     scan_flops = set()
+    spare_flops = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isSequential() and inst.findITerm("D") is not None:
+        if re.fullmatch(r"spare_\d+_flop", inst.getName()):
+            clock = inst.findITerm("CLK").getNet()
+            driver = clock.getFirstOutput() if clock is not None else None
+            if driver is None or driver.getInst().getMaster().getName() != "sg13g2_tielo":
+                fail(f"spare flop {inst.getName()} has no tied clock")
+            spare_flops += 1
+        elif master.isSequential() and inst.findITerm("D") is not None:
             if inst.findITerm("SCD") is None:
                 fail(f"flop {inst.getName()} has no scan input")
             else:
@@ -251,6 +260,7 @@ def check_partition():
     missing = scan_flops - stitched
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, e.g. {sorted(missing)[0]}")
+    print(f"spare flops: {spare_flops}, outside the chains")
     if len(lengths) == 2 and abs(lengths[0] - lengths[1]) > max(lengths) * 0.02:
         fail(f"chains are unbalanced: {lengths}")
 

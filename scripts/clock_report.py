@@ -54,10 +54,13 @@ def hierarchy(name):
 def read_sinks(path):
     blocks = []
     sinks = []
+    spares = []
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "block":
             blocks.append(fields[1])
+        elif fields[0] == "spare":
+            spares.append(fields[1])
         elif fields[0] == "sink":
             if len(fields) < 8:
                 raise ValueError(f"{path}: sink line without a root gate: {line}")
@@ -65,7 +68,7 @@ def read_sinks(path):
             clocked = early != "-"
             sinks.append((hierarchy(pin), cell, clock, float(early) if clocked else None,
                           float(late) if clocked else None, float(slew) if clocked else None, gate))
-    return blocks, sinks
+    return blocks, sinks, spares
 
 
 def branch_name(gate):
@@ -76,7 +79,8 @@ def branch_name(gate):
 
 def report_corner(corner, scope, path, failures, balance):
     limits = LIMITS[scope]
-    blocks, sinks = read_sinks(path)
+    blocks, sinks, spares = read_sinks(path)
+    print(f"{corner}: {len(spares)} spare flops with a tied clock left out")
     partition_flops = []
     branches = {}
     everything = Group("all sinks")

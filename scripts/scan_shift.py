@@ -299,6 +299,7 @@ class Netlist:
         self.flop_output = {}
         self.block_output = {}
         self.scan_flops = []
+        self.spare_flops = []
         for cell_name, name, pins in module.instances:
             cell = cells.get(cell_name)
             if cell is None and cell_name in modules:
@@ -313,6 +314,12 @@ class Netlist:
                 out = net_name(pins.get(output, []))
                 if net and out:
                     self.sinks.setdefault(find(net), []).append(("path", find(out), invert))
+            elif scan_data_pin in cell.inputs and cell.sequential and re.fullmatch(r"spare_\d+_flop", name):
+                # Spare flops stand outside the chains, with every input tied
+                tie = net_name(pins.get(scan_data_pin, [])) or ""
+                if tie != "const" and not re.fullmatch(r"spare_\d+_tie_\w+_net", tie):
+                    raise SystemExit(f"spare flop {name} has its scan input on {tie or 'no net'}")
+                self.spare_flops.append(name)
             elif scan_data_pin in cell.inputs and cell.sequential:
                 self.scan_flops.append(name)
                 net = net_name(pins.get(scan_data_pin, []))
@@ -613,6 +620,7 @@ def main():
         unchained = [name for name in netlist.scan_flops if name not in chained]
         print(f"Scan flops in {args.top} itself: {len(netlist.scan_flops)}, "
               f"on the chains: {len(netlist.scan_flops) - len(unchained)}, with blocks: {len(chained)}")
+        print(f"Spare flops outside the chains: {len(netlist.spare_flops)}")
         if unchained:
             problems.append(f"{len(unchained)} scan flops on none of the chains, e.g. {unchained[0]}")
 

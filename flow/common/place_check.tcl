@@ -33,14 +33,30 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
+# Spare flops have their clock pin tied, so they are the only unclocked
+# register pins allowed.
 tee -variable setup_log -quiet {
-  check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops -multiple_clock
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops -multiple_clock
 }
+set spare_clocks 0
+set unclocked 0
 foreach line [split $setup_log "\n"] {
-  if {[string trim $line] ne ""} {
-    fail "check_setup: [string trim $line]"
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
+  if {[regexp {unclocked register/latch pins} $line]} {
+    set unclocked 1
+  } elseif {[regexp {^Warning:} $line]} {
+    set unclocked 0
+    fail "check_setup: $line"
+  } elseif {$unclocked && [regexp {^spare_\d+_flop/CLK$} $line]} {
+    incr spare_clocks
+  } else {
+    fail "check_setup: $line"
   }
 }
+puts "place_check: $spare_clocks spare flops with a tied clock"
 
 # ---------------------------------------------------------------------------
 # Macros

@@ -2,10 +2,11 @@
 # clock_sinks.tcl : clock arrival at flop and SRAM clock pins
 # ===========================================================================
 
-# Flop and SRAM clock pins, as a dict with the keys flop and sram.
+# Flop and SRAM clock pins, as a dict with the keys flop and sram. Spare
+# flops, whose clock is tied, are left out.
 proc clock_sinks {} {
   set sinks [dict create flop {} sram {}]
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin [sta::all_registers -clock_pins -clock [all_clocks]] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       dict lappend sinks sram $pin
     } else {

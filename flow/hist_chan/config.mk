@@ -57,6 +57,9 @@ export POST_DETAIL_PLACE_TCL         = $(CHAN_FLOW)/supply_connect.tcl
 export IO_PLACER_H                   = Metal3
 export PLACE_DENSITY                 = 0.60
 
+# Spare gates for metal-only ECOs, about 1% of the routed partition's cells
+export SPARE_GROUPS = 20
+
 # Scan chains 0 (west half) and 1 (east half), both from the pin span at
 # the east end of the south edge
 export SCAN_CHAINS     = 0 1

@@ -33,3 +33,6 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "Tie cells: $moved moved onto their pins"
+
+# Spare cells
+source [file join [file dirname [info script]] ../common/spare_cells.tcl]

@@ -157,3 +157,6 @@ foreach {root_name root} $roots {
   puts [format "Reset tree %d: %s, %d loads, %d chain buffers removed, %d levels" \
     $tree $root_name [llength $loads] [llength $buffers] $level]
 }
+
+# Spare cells
+source [file join [file dirname [info script]] ../common/spare_cells.tcl]
