@@ -7,9 +7,9 @@
 # from the clock pin driven by sg13g2_buf_16, the top's branch buffer:
 # min and max over every flop and SRAM clock pin, mean over the flops.
 
-set hist_chan_latency(slow,min)   0.974
-set hist_chan_latency(slow,max)   1.145
-set hist_chan_latency(slow,mean)  1.040
-set hist_chan_latency(fast,min)   0.443
-set hist_chan_latency(fast,max)   0.564
-set hist_chan_latency(fast,mean)  0.484
+set hist_chan_latency(slow,min)   0.973
+set hist_chan_latency(slow,max)   1.197
+set hist_chan_latency(slow,mean)  1.058
+set hist_chan_latency(fast,min)   0.441
+set hist_chan_latency(fast,max)   0.597
+set hist_chan_latency(fast,mean)  0.501

@@ -1,0 +1,71 @@
+# ===========================================================================
+# slow_drivers.tcl : setup path drivers sized for their extracted loads
+# ===========================================================================
+
+# Placement repair times its wires without parasitics (EST-0027), so weak
+# gates are left driving long wires: on the fourth pass's partition an
+# sg13g2_a21oi_2 drove 327 fF of write data wire at 2.1 ns transition, and
+# load and wire made up 2.5 ns of the worst setup path. With the extracted
+# parasitics loaded, every signal net whose driver switches slower than
+# slow_transition on a path under slow_slack of setup slack is collected
+# first. Its driver then takes the smallest size of its kind that keeps
+# the load under 40 fF a unit of drive strength. Where the kit has no such
+# size, an sg13g2_buf_4 (sg13g2_buf_8 over 160 fF) beside the driver takes
+# over every load.
+set slow_transition 0.50
+set slow_slack      1.00
+set unit_load       40e-15
+
+set db  [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set slow_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] ||
+      ![regexp {^(sg13g2_.+)_(\d+)$} [[$inst getMaster] getName] -> kind strength]} {
+    continue
+  }
+  set pin [sta::find_pin [$driver getName]]
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack > $slow_slack || [get_property $pin slew_max] < $slow_transition} {
+    continue
+  }
+  set load 0.0
+  foreach corner $::env(CORNERS) {
+    set load [expr {max($load, [sta::Net_capacitance [sta::find_net [$net getName]] [sta::find_scene $corner] max])}]
+  }
+  lappend slow_nets [list $net $inst $kind $strength $load]
+}
+
+set resized 0
+set buffered 0
+foreach entry $slow_nets {
+  lassign $entry net inst kind strength load
+  set size $strength
+  foreach candidate {1 2 4 8 16} {
+    if {$candidate > $strength && [$db findMaster ${kind}_$candidate] ne "NULL"} {
+      set size $candidate
+      if {$load < $candidate * $unit_load} {
+        break
+      }
+    }
+  }
+  if {$size != $strength} {
+    replace_cell [$inst getName] ${kind}_$size
+    incr resized
+  }
+  if {$load >= $size * $unit_load && ![string match sg13g2_buf* $kind]} {
+    set box [[$net getFirstOutput] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell [expr {$load > 160e-15 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] \
+      -net [sta::find_net [$net getName]] -location [list $x $y] \
+      -buffer_name eco_slow -net_name eco_slow_net
+    incr buffered
+  }
+}
+puts "ECO: [llength $slow_nets] slow setup path drivers, $resized resized, $buffered given a buffer beside them"
