@@ -125,11 +125,48 @@ foreach pin [sta::all_registers -clock_pins] {
 puts [format "Largest clock transition at a register clock pin: %.3f ns" $slew]
 
 # ---------------------------------------------------------------------------
+# Clock input buffer
+# ---------------------------------------------------------------------------
+# The clk port must drive exactly one buffer input, within 20 um of the
+# port. The port net's load is what the SoC's clock driver sees.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port [$block findBTerm clk]
+set port_loads {}
+foreach iterm [[$port getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend port_loads $iterm
+  }
+}
+set input_failures 0
+if {[llength $port_loads] != 1} {
+  puts "FAIL: the clk port drives [llength $port_loads] pins, not one clock input buffer"
+  incr input_failures
+} else {
+  set port_box [$port getBBox]
+  set input_box [[lindex $port_loads 0] getBBox]
+  set distance [expr {(abs(([$input_box xMin] + [$input_box xMax] - [$port_box xMin] - [$port_box xMax]) / 2.0) +
+                       abs(([$input_box yMin] + [$input_box yMax] - [$port_box yMin] - [$port_box yMax]) / 2.0)) / $dbu}]
+  set input_inst [[lindex $port_loads 0] getInst]
+  puts [format "Clock input: %s (%s) %.1f um from the clk port, port net load %.1f fF at the %s corner" \
+    [$input_inst getName] [[$input_inst getMaster] getName] $distance \
+    [expr {[sta::Net_capacitance [sta::find_net [[$port getNet] getName]] [sta::find_scene [lindex $::env(CORNERS) 0]] max] * 1e15}] \
+    [lindex $::env(CORNERS) 0]]
+  if {$distance > 20.0} {
+    puts [format "FAIL: clock input buffer %.1f um from the clk port, over 20 um" $distance]
+    incr input_failures
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 # The specification's clock targets apply at the slow corner. The partition
 # share comes from its budget, so the figures estimate the flat tree.
-set failures 0
+set failures $input_failures
+if {$failures > 0} {
+  exit 1
+}
 if {![info exists insertion(slow)]} {
   puts "clock_report: no verdict, the slow corner is not loaded ($origin)"
   exit 0

@@ -11,6 +11,43 @@ set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 
 # ---------------------------------------------------------------------------
+# Clock input and trunk
+# ---------------------------------------------------------------------------
+# An sg13g2_buf_8 beside the clk port takes the port net, so that the SoC's
+# driver sees one buffer input and a few um of wire whatever the tree
+# behind it. Its input pin is at its west end, where the sg13g2_buf_16's is
+# 10 um further in. The trunk then runs along the spine's centre line to
+# the die centre in sg13g2_buf_16 stages at most 340 um apart, the last of
+# them at the centre. Its nets hold buffers of the builder's own list, so
+# the builder leaves them alone.
+set trunk_spacing 340.0
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set input_x [expr {max($port_x, [[$block getCoreArea] xMin] / double($dbu)) + 2.0}]
+set length [expr {$centre_x / double($dbu) - $input_x}]
+set stages [expr {int(ceil($length / $trunk_spacing))}]
+
+set root_net [$block findNet clk]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin [$iterm getName]]
+    }
+  }
+  set x [expr {$input_x + $length * $stage / $stages}]
+  set y [expr {$port_y + ($centre_y / double($dbu) - $port_y) * $stage / $stages}]
+  set name [expr {$stage == 0 ? "clock_input" : "clock_trunk_$stage"}]
+  set cell [expr {$stage == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  set buffer [insert_buffer -buffer_cell $cell -net [sta::find_net [$root_net getName]] \
+    -load_pins $loads -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+  set root_net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+}
+puts [format "Clock: input buffer %.1f um from the clk port, %d trunk stages over %.0f um" \
+  [expr {$input_x - $port_x}] $stages $length]
+
+# ---------------------------------------------------------------------------
 # Root gates
 # ---------------------------------------------------------------------------
 # Each partition gate stands 20 um from the centre towards its partition's
@@ -48,13 +85,13 @@ if {[llength $gates] != 7} {
 # centre. It is a size that the tree builder does not use, because the
 # builder leaves alone every net that already holds one of its own buffers.
 set free_loads {}
-foreach pin [get_pins -of_objects [get_nets clk]] {
+foreach pin [get_pins -of_objects [sta::find_net [$root_net getName]]] {
   set iterm [sta::sta_to_db_pin $pin]
   if {[$iterm isInputSignal] && [lsearch -exact $gates [$iterm getInst]] < 0} {
     lappend free_loads $pin
   }
 }
-insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets clk] -load_pins $free_loads \
+insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$root_net getName]] -load_pins $free_loads \
   -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
   -buffer_name clock_free_root -net_name clock_free
 puts "Clock: [llength $free_loads] ungated sinks moved behind clock_free_root"
