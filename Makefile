@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CORES   ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test ci ci-scan bench verify idle-power-chan idle-power signoff handoff clean
+.PHONY: all test ci ci-scan bench verify idle-power-chan idle-power signoff handoff handoff-chan handoff-top clean
 
 all: test
 
@@ -69,11 +69,19 @@ signoff:
 # Hand-off views for chip integration
 # ---------------------------------------------------------------------------
 
-HANDOFF      := build/handoff
-HANDOFF_TOP  := build/signoff/hist_top_full
-HANDOFF_CHAN := build/signoff/hist_chan_full
+HANDOFF      ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_JOBS ?= 4
+HANDOFF_TOP  ?= build/signoff/hist_top_full
+HANDOFF_CHAN ?= build/signoff/hist_chan_full
 SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_LEF      := build/hist_top/handoff_views/hist_top.lef
+
+# Routed results and views of each level
+HANDOFF_CHAN_RESULTS ?= build/hist_chan/results
+HANDOFF_CHAN_VIEWS   ?= build/hist_chan/views
+HANDOFF_TOP_RESULTS  ?= build/hist_top/results
+HANDOFF_TOP_VIEWS    ?= build/hist_top/handoff_views
 
 # The top's abstract is written again only when its routed database is newer.
 $(TOP_LEF): build/hist_top/results/6_final.odb
@@ -81,10 +89,14 @@ $(TOP_LEF): build/hist_top/results/6_final.odb
 
 # GDS from each level's routed database, netlist and SPEF by corner from its
 # sign-off extraction, abstract LEF and Liberty by corner, and the SDC of
-# each mode. The folder is emptied first, so a view that a level lacks
-# fails the manifest and is never left over from an earlier build.
+# each mode. The level's folder is emptied first, so a view that a level
+# lacks fails the manifest and is never left over from an earlier build.
+# The SDC is written without the sign-off procedures, with each port budget
+# counting from a named register clock pin, and the level is then timed
+# from its hand-off views alone against its sign-off figures.
 # $(1) level, $(2) its sign-off run, $(3) its routed results, $(4) its views
 define copy_level
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/layout/final.v $(HANDOFF)/$(1)/$(1).v
@@ -92,14 +104,24 @@ define copy_level
 	  cp $(2)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
 	cp $(4)/$(1).lef $(4)/$(1)_slow.lib $(4)/$(1)_typ.lib $(4)/$(1)_fast.lib $(HANDOFF)/$(1)/
-	cp constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	$(PYTHON) scripts/handoff_sdc.py --config signoff/$(1).toml --signoff $(2) --out $(HANDOFF)/$(1) \
+	  --work $(HANDOFF_WORK)/$(1)/sdc --jobs $(HANDOFF_JOBS)
+	$(PYTHON) scripts/handoff_sta.py --level $(1) --views $(HANDOFF)/$(1) --chan-views $(HANDOFF)/hist_chan \
+	  --signoff $(2) --work $(HANDOFF_WORK)/$(1)/sta --jobs $(HANDOFF_JOBS)
 endef
 
-handoff: $(TOP_LEF)
-	rm -rf $(HANDOFF)
-	$(call copy_level,hist_chan,$(HANDOFF_CHAN),build/hist_chan/results,build/hist_chan/views)
+handoff-chan:
+	$(call copy_level,hist_chan,$(HANDOFF_CHAN),$(HANDOFF_CHAN_RESULTS),$(HANDOFF_CHAN_VIEWS))
 	cp constraints/hist_chan_budget.tcl $(HANDOFF)/hist_chan/
-	$(call copy_level,hist_top,$(HANDOFF_TOP),build/hist_top/results,build/hist_top/handoff_views)
+
+# The top's timing reads the partition's Liberty from its hand-off folder.
+handoff-top: $(TOP_LEF)
+	$(call copy_level,hist_top,$(HANDOFF_TOP),$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_VIEWS))
+
+handoff:
+	rm -rf $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-chan
+	$(MAKE) --no-print-directory handoff-top
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT))
 
 clean:

@@ -7,10 +7,11 @@ import itertools
 import os
 import re
 import shutil
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from tool_session import SessionError, run_tool
 
 SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
 TOP = "hist_top"
@@ -270,22 +271,15 @@ def run_session(work, mode, corner, levels, sdc, libraries, sinks=False, hold_ce
         environment["FLAT_CLOCK_DRIVER"] = clock_driver
     log = folder / "sta.log"
     try:
-        with open(log, "w") as output:
-            result = subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit", str(SCRIPT)],
-                                    stdout=output, stderr=subprocess.STDOUT, env=environment,
-                                    timeout=TIMEOUT_S)
-    except FileNotFoundError:
-        return None, "sta is not installed"
-    except subprocess.TimeoutExpired:
-        return None, f"timed out after {TIMEOUT_S} s, see {log}"
-
-    text = log.read_text(errors="replace")
+        text, returncode = run_tool("sta", SCRIPT, environment, log, TIMEOUT_S)
+    except SessionError as error:
+        return None, str(error)
     figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M)}
     failed = re.findall(r"^FAIL: (.*)$", text, re.M) + re.findall(r"^Error\b.*$", text, re.M)
     if failed:
         return figures, f"{failed[0]} (see {log})"
-    if result.returncode != 0 or not re.search(r"^flat_timing: .* done$", text, re.M):
-        return figures, f"sta ended with code {result.returncode} before the end, see {log}"
+    if returncode != 0 or not re.search(r"^flat_timing: .* done$", text, re.M):
+        return figures, f"sta ended with code {returncode} before the end, see {log}"
     return figures, None
 
 

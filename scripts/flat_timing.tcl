@@ -2,10 +2,7 @@
 # flat_timing.tcl : flat timing across both levels, one corner
 # ===========================================================================
 
-proc fail {message} {
-  puts "FAIL: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] session_procs.tcl]
 
 # Whether a path's start or end is a port or a pin, and of which cell
 proc start_kind {pin} {
@@ -30,13 +27,6 @@ proc launch_pin {pin} {
     return ""
   }
   return $cell/$clock_pin
-}
-
-proc require {path} {
-  if {![file isfile $path]} {
-    fail "missing file $path"
-  }
-  return $path
 }
 
 set corner  $::env(FLAT_CORNER)
@@ -102,25 +92,7 @@ foreach {module netlist spef} [lrange $levels 3 end] {
 }
 read_spef [require [lindex $levels 2]]
 
-# Drivers without a load (the tree's dummy loads, unused SRAM outputs) have
-# no wire to annotate and are left out.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-
-set missing {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} {
-    lappend missing $name
-  } elseif {[$pin net] ne "NULL" && [llength [get_pins -of_objects [$pin net]]] > 1} {
-    lappend missing $name
-  }
-}
+set missing [unannotated_drivers]
 puts "FIGURE unannotated_drivers_${mode}_${corner} [llength $missing]"
 if {[llength $missing]} {
   fail "[llength $missing] loaded drivers without parasitics, first [lrange $missing 0 4]"
@@ -289,6 +261,10 @@ if {[info exists ::env(FLAT_SINKS)]} {
       continue
     }
     set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 && [regexp {(^|/)spare_\d+_flop/CLK$} [get_full_name $pin]]} {
+      puts $sinks "spare\t[get_full_name $pin]"
+      continue
+    }
     if {[llength $clocks] == 0} {
       puts $sinks "sink\t[get_full_name $pin]\t$cell\t-\t-\t-\t-\t-"
       continue

@@ -14,7 +14,7 @@ DESIGN_RUNS  = --top-views $(TOP_HANDOFF) --chan-views $(CHAN_HANDOFF) --jobs $(
 ODB_PYTHON   = openroad -python -exit -no_splash -threads 1
 
 .PHONY: flat-timing clock-report hold-area reports clock-distribution hold-closure idle-figures integration-figures figures
-.PHONY: flat-timing-partition clock-report-partition hold-area-partition reports-cases
+.PHONY: flat-timing-partition clock-report-partition hold-area-partition reports-cases handoff-cases
 
 # ---------------------------------------------------------------------------
 # Both levels
@@ -173,3 +173,26 @@ reports-cases:
 	  $(PYTHON) scripts/idle_figures.py --tree $(REPORT_CASES)/tree.json --power $(REPORT_CASES)/missing \
 	  --out $(REPORT_CASES)/idle.inc --section 1,\
 	  missing power run)
+	$(MAKE) --no-print-directory handoff-cases
+
+# Hand-off SDC of the partition with its inputs' setup budget left out, and
+# with a budget on a port that the partition lacks, each timed at one
+# corner against the partition's sign-off run
+CASE_HANDOFF := --level hist_chan --views $(CHAN_HANDOFF) --signoff $(HANDOFF_CHAN) --modes func \
+  --corners slow_1p08V_125C --jobs 1
+
+handoff-cases:
+	rm -rf $(REPORT_CASES)/handoff_sdc
+	mkdir -p $(REPORT_CASES)/handoff_sdc
+	grep -v -e '^set_input_delay .* -max .* $$inputs$$' $(CHAN_HANDOFF)/hist_chan.sdc \
+	  > $(REPORT_CASES)/handoff_sdc/budget_missing.sdc
+	sed -e '/^set_output_delay .* -max /s/ $$outputs$$/ [get_ports pt_missing]/' $(CHAN_HANDOFF)/hist_chan.sdc \
+	  > $(REPORT_CASES)/handoff_sdc/budget_unmatched.sdc
+	$(call expect_fail,handoff_budget_missing,\
+	  $(PYTHON) scripts/handoff_sta.py $(CASE_HANDOFF) --work $(REPORT_CASES)/handoff_sdc/missing \
+	  --sdc func=$(REPORT_CASES)/handoff_sdc/budget_missing.sdc,\
+	  budgets missing from the hand-off SDC)
+	$(call expect_fail,handoff_budget_unmatched,\
+	  $(PYTHON) scripts/handoff_sta.py $(CASE_HANDOFF) --work $(REPORT_CASES)/handoff_sdc/unmatched \
+	  --sdc func=$(REPORT_CASES)/handoff_sdc/budget_unmatched.sdc,\
+	  warnings reading)
