@@ -8,7 +8,7 @@
 # min and max over every flop and SRAM clock pin, mean over the flops.
 
 set hist_chan_latency(slow,min)   0.973
-set hist_chan_latency(slow,max)   1.197
+set hist_chan_latency(slow,max)   1.196
 set hist_chan_latency(slow,mean)  1.058
 set hist_chan_latency(fast,min)   0.441
 set hist_chan_latency(fast,max)   0.597

@@ -16,6 +16,7 @@ set setup_margin 0.50
 
 source [file join [file dirname [info script]] eco_open.tcl]
 
+source [file join [file dirname [info script]] sram_inputs.tcl]
 source [file join [file dirname [info script]] slow_drivers.tcl]
 source [file join [file dirname [info script]] long_nets.tcl]
 

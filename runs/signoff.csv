@@ -7,18 +7,18 @@ hist_chan,bench_idle_start_ns,6447
 hist_chan,bench_photons_per_cycle,4
 hist_chan,bench_sustained_end_ns,108245
 hist_chan,bench_sustained_start_ns,7673
-hist_chan,cell_area_um2,274553
+hist_chan,cell_area_um2,276177
 hist_chan,core_area_um2,1.09245e+06
 hist_chan,die_area_um2,1.12018e+06
 hist_chan,excepted_endpoints,0
 hist_chan,exceptions,2
-hist_chan,hold_slack_ns,0.073747
+hist_chan,hold_slack_ns,0.031235
 hist_chan,period_ns,8.7
-hist_chan,power_mw,40.4173
-hist_chan,setup_slack_ns,0.011773
+hist_chan,power_mw,40.446
+hist_chan,setup_slack_ns,0.392281
 hist_chan,synth_cells,16063
 hist_chan,timed_endpoints,9678
-hist_chan,wire_length_um,1.10356e+06
+hist_chan,wire_length_um,1.10636e+06
 hist_top,bench_close_latency_cycles,542
 hist_top,bench_early_end_close_latency_cycles,541
 hist_top,bench_edge_close_latency_cycles,542
