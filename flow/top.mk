@@ -71,6 +71,7 @@ top-final:
 	$(TOP_ORFS) do-gds
 
 top-backend: top-cts top-grt top-route top-final top-balance top-eco
+	$(MAKE) --no-print-directory top-clock-report TOP_CLOCK_STAGE=6_final
 
 # ---------------------------------------------------------------------------
 # Clock balance on the routed top

@@ -123,6 +123,14 @@ def choose(clock, results):
         raise HandoffError(f"{clock} reaches no register at every corner")
     offsets = {pin: [arrivals[corner][pin] - means[corner] for corner in corners] for pin in common}
 
+    # Where sign-off takes one register at every corner, the SDC names it as
+    # it stands, even if it lies some way from the mean.
+    chosen = {results[corner][0][clock][0] for corner in corners}
+    if len(chosen) == 1 and next(iter(chosen)) in common:
+        pin = next(iter(chosen))
+        return {"pin": pin, "offset": 0.0, "error": max(abs(value) for value in offsets[pin]),
+                "same": True, "means": means, "arrivals": {corner: arrivals[corner][pin] for corner in corners}}
+
     # One SDC serves every corner. Where no register arrives at the mean at
     # all of them, take the one that stays a fixed time from it and move the
     # budgets by that time.
@@ -239,6 +247,13 @@ def reference_comment(names, choices, corners):
         lines.append(f"#   {'mean of its registers':<28}" + "".join(f"{choice['means'][c]:>{width}.4f}" for c in corners))
         lines.append(f"#   {'reference pin':<28}" + "".join(f"{choice['arrivals'][c]:>{width}.4f}" for c in corners))
         lines.append("#")
+        if choice.get("same"):
+            lines += [
+                "# Sign-off takes this register, the one nearest the mean, at every",
+                f"# corner. It arrives within {choice['error'] * 1000:.1f} ps of the mean, and the budgets",
+                "# count from it as they stand.",
+            ]
+            continue
         if choice["offset"] == 0:
             lines.append(f"# The pin arrives within {choice['error'] * 1000:.1f} ps of the mean at every corner.")
             continue
@@ -389,7 +404,8 @@ def main():
             target = args.out / sdc.name
             target.write_text(text)
             for clock, choice in choices.items():
-                print(f"{target}: {clock} from {choice['pin']}, offset {choice['offset']:.4f} ns, "
+                how = "sign-off's pin at every corner, " if choice.get("same") else ""
+                print(f"{target}: {clock} from {choice['pin']}, {how}offset {choice['offset']:.4f} ns, "
                       f"within {choice['error'] * 1000:.1f} ps of the mean at every corner")
     except (HandoffError, OSError, KeyError, ValueError) as error:
         print(f"FAIL: {error}")

@@ -51,8 +51,14 @@ puts [format "Clock: input buffer %.1f um from the clk port, %d trunk stages ove
 # Root gates
 # ---------------------------------------------------------------------------
 # Each partition gate stands 20 um from the centre towards its partition's
-# clock pin, and the datapath, table and AXI gates stand at the centre.
+# clock pin, and the datapath and AXI gates stand at the centre. A gate
+# whose sinks lie more than 600 um from the centre (the calibration table's)
+# stands among them instead. A one-size gate at the centre drove 890 um of
+# wire to the table's branch, which came out 0.43 ns late at the slow
+# corner and 0.14 ns early against the partition flops at the fast corner
+# once balanced. The trunk's last stage drives that wire instead.
 set offset [expr {round(20.0 * $dbu)}]
+set far_sinks [expr {round(600.0 * $dbu)}]
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match u_clock_reset/u_*_gate/u_cell [$inst getName]]} {
@@ -61,12 +67,27 @@ foreach inst [$block getInsts] {
   lappend gates $inst
   set x $centre_x
   set y $centre_y
+  set sum_x 0
+  set sum_y 0
+  set count 0
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "hist_chan"} {
       set pin [$iterm getBBox]
       set x [expr {[$pin xMin] < $centre_x ? $centre_x - $offset : $centre_x + $offset}]
       set y [expr {[$pin yMin] < $centre_y ? $centre_y - $offset : $centre_y + $offset}]
+    } elseif {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      incr sum_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      incr sum_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      incr count
     }
+  }
+  if {$count > 0 && $x == $centre_x &&
+      abs($sum_x / $count - $centre_x) + abs($sum_y / $count - $centre_y) > $far_sinks} {
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    puts [format "Clock: %s among its %d sinks, %.0f um from the centre" [$inst getName] $count \
+      [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]]
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
