@@ -15,6 +15,25 @@ set setup_margin 0.50
 
 source [file join [file dirname [info script]] eco_open.tcl]
 
+# ---------------------------------------------------------------------------
+# Wire buffers of the electrical repair
+# ---------------------------------------------------------------------------
+# repair_design splits long nets with single-strength buffers that it
+# times without wire parasitics, and the long-net step below cannot see
+# their new nets: on the top rebuilt for release 1.1 one such sg13g2_buf_1
+# (wire6772) drove 975 um of wire and 321 fF at sign-off, against its
+# 300 fF limit. Every buffer that the repair added in this session becomes
+# an sg13g2_buf_4.
+set sized 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] &&
+      [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [$inst getName] sg13g2_buf_4
+    incr sized
+  }
+}
+puts "ECO: $sized repair buffers made sg13g2_buf_4"
+
 source [file join [file dirname [info script]] long_nets.tcl]
 
 source [file join [file dirname [info script]] eco_timing.tcl]
