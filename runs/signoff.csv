@@ -32,11 +32,11 @@ hist_top,core_area_um2,5.44141e+06
 hist_top,die_area_um2,5.54665e+06
 hist_top,excepted_endpoints,32
 hist_top,exceptions,6
-hist_top,hold_slack_ns,0.057658
+hist_top,hold_slack_ns,0.078193
 hist_top,max_delays_ns,8.7
 hist_top,period_ns,8.7
-hist_top,power_mw,185.953
-hist_top,setup_slack_ns,0.366035
+hist_top,power_mw,185.923
+hist_top,setup_slack_ns,0.395634
 hist_top,synth_cells,11643
 hist_top,timed_endpoints,13973
-hist_top,wire_length_um,1.31165e+06
+hist_top,wire_length_um,1.30961e+06
