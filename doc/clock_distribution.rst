@@ -14,9 +14,15 @@ Histogrammer: clock distribution
 
 ``clk`` enters on the west edge on the spine's centre line and runs to the
 die centre, where the seven root clock gates of the specification, section
-12.1, sit. Before the tree is built, the top's clock step places the gates
-of the datapath, the calibration table and ``clk_axi`` at the die centre and
-each partition gate 20 um from it towards its partition's clock pin. It adds
+12.1, sit. Before the tree is built, the top's clock step puts an
+``sg13g2_buf_8`` (``clock_input``) within 20 um of the port, which takes the
+port net, and builds the trunk from it along the centre line with four
+``sg13g2_buf_16`` stages (``clock_trunk_1`` to ``clock_trunk_4``) 326 um
+apart, the last at the die centre. The step places the gates of the
+datapath and ``clk_axi`` at the die centre, each partition gate 20 um from
+it towards its partition's clock pin, and the calibration table's gate among
+its sinks, more than 600 um west, so that the trunk's last stage and not the
+one-size gate drives that distance. It adds
 an ``sg13g2_buf_8`` (``clock_free_root``) at the centre for the ungated
 registers, so that the root net carries only the trunk, and an
 ``sg13g2_buf_16`` beside each partition gate, because a one-size gate cannot
@@ -30,15 +36,14 @@ The trunk and each partition branch get the non-default rule
 every clock net is routed on Metal4 and Metal5 only. The query of the routed
 top in section 7.1 shows where the built tree departs from this plan:
 
-* The port net itself carries about 1 mm of Metal5 to the first buffer near
-  the die centre, so the trunk has two ``sg13g2_buf_16`` stages where the
-  specification planned four stages 340 um apart. The load that the SoC's
-  clock driver sees is given in *Histogrammer: integration notes*,
-  section 12.4.
+* The port net carries only the few um to ``clock_input``. Its load, which
+  the SoC's clock driver sees, is given in *Histogrammer: integration
+  notes*, section 12.4.
 * The four partition branch nets run on Metal2 and Metal3, where the
   double-width rule does not apply. They are the same length within 5%.
-* The calibration table's gate stands beside the table, about 850 um west
-  of the centre, and its branch is short.
+* The ``clk_axi`` gate stands at (1,765, 1,026) um, about 450 um east of
+  the centre where the clock step put it. What moved it was not traced.
+  Its branch meets the balance of section 2.
 
 Every gate's test enable comes from ``scan_en`` through the scan enable
 buffer tree, so the whole tree runs in scan shift. The partition gates and
@@ -96,14 +101,15 @@ grouped by partition, by top branch and by SRAM in section 7.3, at the slow,
 typical and fast corners.
 
 At the slow corner (``make clock-distribution`` on the layouts of commit
-aab1b48) the insertion is 2.515 ns against the specification's 5.1 ns and
-the skew over every sink of the core domain 0.352 ns against 0.7 ns. The
-largest transition at a sink is 0.097 ns. The skew is set by the ``clk_axi``
-branch: its AXI4-Lite read data registers at the ports are the latest sinks
-(2.51 ns), and one of its registers, ``u_regs/fire_offset[51]``, the
-earliest (2.163 ns). ``make clock-report`` gives each top branch's mean
-against the partitions' mean flop arrival, flat: every branch lies within
-0.039 ns of it at the slow corner (section 4.3).
+b8b0c03) the insertion is 2.458 ns against the specification's 5.1 ns and
+the skew over every sink of the core domain 0.416 ns against 0.7 ns. The
+largest transition at a sink is 0.084 ns. The earliest sink is a register of
+the ``clk_axi`` branch, ``u_regs/fire_offset[49]`` (2.042 ns), and the latest
+a partition flop, ``u_chan1/u_bank_even/epoch[7]`` (2.458 ns), at the end of
+the partition's own spread of 0.238 ns. ``make clock-report`` gives each top
+branch's mean against the partitions' mean flop arrival, flat: every branch
+lies within 0.050 ns of it at the slow corner, and on the same side at the
+fast corner (section 4.3).
 
 3. Root gating
 ==============
@@ -111,12 +117,12 @@ against the partitions' mean flop arrival, flat: every branch lies within
 Each partition branch passes its root gate and a branch buffer before the
 balanced tree of the partition begins at its pin. Section 7.4 gives the
 arrival at each gate's clock input, the gate's own delay and the arrival
-behind each partition pin. At the slow corner a partition gate takes 0.14
-to 0.16 ns, against 0.16 ns for the buffer that starts the ungated branch,
+behind each partition pin. At the slow corner a partition gate takes 0.18
+to 0.19 ns, against 0.18 ns for the buffer that starts the ungated branch,
 so the gating adds no delay ahead of the partitions over an ungated root.
-Of the 0.69 to 0.70 ns from a gate's input to the first cells behind its
-partition pin, the rest is the delay cell and buffer that the balance pass
-added to every partition branch, the branch buffer and its 320 to 330 um of
+Of the 0.51 to 0.54 ns from a gate's input to the first cells behind its
+partition pin, the rest is the ``sg13g2_buf_4`` that the balance pass added
+to every partition branch, the branch buffer and its 320 to 330 um of
 wire.
 
 4. Partition latency budget
@@ -188,8 +194,8 @@ workload and idle runs. The tree is every buffer, delay cell, dummy load and
 gate that the query of section 7.1 finds on the clock nets, and its power
 includes the switching of the clock wire and of the sink clock pins, which
 the timer books to the driving cell. The flops' own clock power is counted
-with the flops. On the layouts of commit aab1b48 the tree draws 40.7% of
-the block's standard-cell power in the workload run and 50.4% of it in
+with the flops. On the layouts of commit b8b0c03 the tree draws 40.9% of
+the block's standard-cell power in the workload run and 50.8% of it in
 idle, where the trunk, the ungated branch and ``clk_axi`` keep running. The
 power runs are the sign-off command's, at the typical corner, which is the
 corner that the specification names for power.

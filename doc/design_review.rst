@@ -324,3 +324,71 @@ was fixed at its cause, and both levels were rebuilt from the floorplan
      - ``make clock-report``: branches -0.039 to +0.004 ns at the slow
        corner; it failed on the third pass's layouts (+0.233 to
        +0.314 ns).
+
+4. Hand-off findings
+====================
+
+Release 1.0 was read as an integrator receiving the block would read it,
+and the faults below were found. Each was fixed at its cause, and both
+levels were rebuilt once with all of the fixes for release 1.1
+(``runs/release_1.1.rst``). They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L-13
+     - medium
+     - The hand-off SDC of each level sourced the sign-off command's SDC
+       procedures for its port budgets, so an integrator's timing session
+       could not read it, and the integration notes asked for latencies
+       to be added by hand.
+     - ``make handoff`` writes each level's SDC per mode as plain SDC,
+       with every budget counted from a named register clock pin and an
+       offset to the registers' mean arrival, and times each level in a
+       plain ``sta`` session from its hand-off views alone
+       (*Histogrammer: integration notes*, section 4.1).
+     - ``make handoff``: every setup and hold figure of both levels, modes
+       and corners within 5 ps of sign-off (at most 1.6 ps in the partition
+       and 1.2 ps in the top on the layouts of release 1.1). ``make
+       handoff-cases``: fails on an SDC without the inputs' setup budget
+       and on one with a budget on a missing port.
+   * - L-14
+     - medium
+     - The partition's worst setup path met by +0.012 ns, with 2.5 ns of
+       its 9.2 ns in load and wire: an ``sg13g2_a21oi_2`` drove 327 fF of
+       write data wire at 2.1 ns of transition, because repair times its
+       wires without parasitics.
+     - The partition ECO sizes each slow driver on a setup path for its
+       extracted load, or buffers it where the kit has no larger size, and
+       buffers SRAM inputs whose transition nears the limit.
+     - Partition sign-off ``slack``: setup +0.392 ns, hold +0.031 ns.
+       ``make flat-timing``: the partition's paths at +0.391 ns, flat
+       setup +0.396 ns (a top path).
+   * - L-15
+     - low
+     - The ``clk`` port net ran about 1.1 mm on Metal5 to the first trunk
+       buffer, so the block's insertion and root slew depended on the
+       SoC's clock driver and that wire.
+     - An ``sg13g2_buf_8`` within 20 um of the port takes the port net,
+       and the trunk runs from it in four ``sg13g2_buf_16`` stages
+       (specification, section 12.1).
+     - The top's clock report on the final database: the buffer 16.5 um
+       from the port, 9.8 fF on the port net. ``make clock-report``:
+       insertion 2.458 ns, skew 0.416 ns, branches -0.050 to +0.007 ns
+       at the slow corner and on the same side at the fast corner.
+   * - L-16
+     - low
+     - Neither level had spare cells, so a late logic fix needed a
+       placement change and a full rebuild.
+     - 20 groups in the partition and 16 in the top, each of seven tied
+       gates and a scan flop, spread over the rows (specification,
+       section 10.4).
+     - Both sign-offs pass with them (the top's mutant row aside). The
+       place, floorplan, scan and clock checks count the spare flops
+       apart; both layout pictures mark the groups.

@@ -67,20 +67,24 @@ has at least 2.0 ns of setup slack.
 3. Results
 ==========
 
-On the layouts of commit aab1b48 (``make hold-closure``), hold cells take
-2.06% of the partition's standard-cell area and 3.00% of the top's, against
-the specification's 10% at each level. In the partition nearly half of them
-(160 of 347) sit on SRAM inputs. In the top the largest classes are input
-ports, scan paths and SRAM inputs (152, 144 and 131 cells). The worst flat
-hold slack is +0.064 ns in both modes, on the scan data input of
-``u_tracker/angle[11]`` from ``u_mapper/offset_read[4]``, a link of a scan
-chain that mode ``func`` times as well. The worst inside a partition is
-+0.075 ns, on an SRAM write data input of the odd bank.
+On the layouts of commit b8b0c03 (``make hold-closure``), hold cells take
+1.37% of the partition's standard-cell area and 3.21% of the top's, against
+the specification's 10% at each level. In the partition the largest classes
+are scan paths and SRAM inputs (76 and 55 of 231 cells). In the top they
+are scan paths, input ports and SRAM inputs (163, 148 and 129 cells). The
+worst flat hold slack is +0.032 ns in mode ``func``, on address input
+``A_ADDR[1]`` of an odd-bank SRAM of ``u_chan1`` from ``clear_addr[1]``, and
++0.090 ns in mode ``shift``. The worst inside the partition alone is the
+same path, at +0.031 ns. The partition's ECO now sizes and buffers the slow
+drivers of its setup paths, which made its write and address paths faster
+and took about 0.04 ns from this hold figure (+0.074 ns on the fourth pass).
 
-None of the twenty worst setup paths of either level or of the flat design
-passes a hold cell. The partition's worst setup path, into an SRAM write
-data input, is set by its buffer chain and a weak driver of a long net, not
-by hold cells (*Third pass*, section 2.2; *Fourth pass*, section 4.3).
+In the top and the flat design none of the twenty worst setup paths passes
+a hold cell. In the partition, with its write data paths now sized for their
+loads, 15 of the twenty worst pass one: they are input port paths such as
+``pt_ready`` into ``u_point/second_valid``, whose 0.10 ns minimum input
+budget takes a delay cell of 0.736 ns at the slow corner, and the worst of
+them still meets setup by +0.391 ns.
 
 4. What was run
 ===============

@@ -38,8 +38,8 @@ and ``make idle-figures`` writes section 5 from them.
 3. Results
 ==========
 
-On the layouts of commit aab1b48 the block's idle power is 7.96% of its
-full-load power (7.72 of 96.94 mW), against the specification's 15%. The
+On the layouts of commit b8b0c03 the block's idle power is 8.00% of its
+full-load power (7.77 of 97.07 mW), against the specification's 15%. The
 partitions draw only leakage in idle. The top alone stays at 36% of its own
 full-load power, because its ungated and ``clk_axi`` branches and the trunk
 keep running and hold most of its clocked registers. These three draw about

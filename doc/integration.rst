@@ -25,7 +25,9 @@ in *Histogrammer: ports and registers*.
 one folder for each level, after the backend and the sign-off runs of both
 levels. It empties the folder first and ends by writing ``MANIFEST.tsv``,
 which lists every view with its size and SHA-256 checksum and names the
-commit of the checkout and of the layouts. It fails when a view is missing.
+commit of the checkout and of the layouts. It fails when a view is missing,
+or when the hand-off constraints do not reproduce a level's sign-off timing
+(section 4.1).
 The views are given in the following table, for ``LEVEL`` ``hist_top`` and
 ``hist_chan``.
 
@@ -46,7 +48,8 @@ The views are given in the following table, for ``LEVEL`` ``hist_top`` and
    * - ``LEVEL_slow_1p08V_125C.spef`` and the typical and fast corners
      - extracted parasitics
    * - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
-     - constraints of the modes ``func`` and ``shift``
+     - constraints of the modes ``func`` and ``shift``, as plain SDC
+       (section 4.1)
    * - ``hist_chan_budget.tcl``
      - partition clock latency from its clock pin
 
@@ -111,11 +114,87 @@ constraints that carry them are given in the following table.
        root gate open
 
 Both files set a setup uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns
-and derates of 5%, early and late, on cells and nets. They place the port
-budgets with the sign-off SDC procedure ``at_mean_arrival``, which they read
-from the file named by ``SIGNOFF_SDC_PROCS`` when the session does not
-already have it. An integrator without that file sets each port's delay with
-``-clock clk`` and adds the mean register latency of section 10.
+and derates of 5%, early and late, on cells and nets. They are plain SDC, as
+described in section 4.1.
+
+4.1 Hand-off constraints
+------------------------
+
+The SDC files of the hand-off are written by ``scripts/handoff_sdc.py`` from
+the project's constraints and the final layout of each level, and their
+banner names that script. They hold the clocks, the uncertainty, the derates,
+the case analysis of the mode, the driving cell and load of the ports, the
+port budgets and the exceptions, each exception with its written reason.
+They source no file, read no environment variable and call no procedure of
+the project, so any timer that reads SDC can use them as delivered. They
+also propagate every clock and select on-chip variation, as sign-off does
+after it reads the constraints.
+
+The port budgets count from the mean clock arrival at the registers of their
+clock. Sign-off finds that arrival in the layout at each corner and takes the
+register clock pin nearest to it, which can be a different register at each
+corner. The generator finds the same arrivals in one openroad session for
+each mode and corner, on the database and parasitics of the level's sign-off
+run, and names one pin for all corners with ``-reference_pin``. Where
+sign-off takes the same register at every corner, the file names it as it
+stands. Otherwise it names a register that arrives within 0.5 ps of the mean
+at every corner, or else the register whose distance from the mean is the
+same at every corner, in which case that distance is taken from the input
+delays and added to the output delays as a named offset. A comment above the
+pin gives the mean and the pin's arrival at each corner. The latency of the
+block's tree is therefore carried by the pin, and no latency is added to the
+budgets by hand.
+
+Sign-off counts recovery, removal and clock gating checks in its setup and
+hold slack. These are settings of the timer and not SDC, so a timer must
+enable them to reproduce the sign-off slack (in OpenSTA,
+``sta_recovery_removal_checks_enabled`` and ``sta_gated_clock_checks_enabled``).
+
+``make handoff`` times each level from its hand-off views alone, once for
+each mode and corner in OpenSTA (``scripts/handoff_sta.py``). The session
+reads the netlist, the Liberty of the kit's cells and SRAMs (for the top,
+also the partition's Liberty from the hand-off), the SPEF and the generated
+SDC, and the result is compared with the level's sign-off run. The check
+fails in any of the following cases:
+
+- the worst setup or hold slack of a mode and corner differs from the
+  sign-off figure by more than 5 ps, or either figure is missing,
+- the timer warns while it reads the SDC, for example of a port that
+  matches nothing,
+- a port budget is missing or extra, or differs from sign-off's by more than
+  5 ps once each is counted from the arrival at its own reference pin,
+- any other constraint, as the timer holds it, differs from those that
+  sign-off read.
+
+The comparison on the layouts of release 1.1 (built from commit b8b0c03)
+gave the figures in the following table, from ``make handoff`` against the
+whole sign-off runs of both levels. Every budget came within 2.8 ps of
+sign-off's in the partition and 1.2 ps in the top. In the partition the
+``clk`` pin lies 0.0233 ns after the mean at every corner. In the top, the
+``clk`` pin lies within 0.7 ps of the mean, and for ``clk_axi`` sign-off
+takes ``u_regs/coef_low[15]`` at every corner, 28 ps ahead of the mean,
+because the AXI registers' arrivals leave a gap there, so the SDC names that
+pin as it stands.
+
+=========  =====  ===============  ========  ========  ========  ========
+Level      Mode   Corner           Setup,    Setup,    Hold,     Hold,
+                                   sign-off  hand-off  sign-off  hand-off
+=========  =====  ===============  ========  ========  ========  ========
+hist_chan  func   slow_1p08V_125C    0.3923    0.3907    0.1130    0.1130
+hist_chan  func   typ_1p20V_25C      2.2495    2.2485    0.0685    0.0685
+hist_chan  func   fast_1p32V_m40C    3.2681    3.2688    0.0312    0.0312
+hist_chan  shift  slow_1p08V_125C   19.1923   19.1907    0.4290    0.4290
+hist_chan  shift  typ_1p20V_25C     21.0495   21.0485    0.2175    0.2175
+hist_chan  shift  fast_1p32V_m40C   22.0681   22.0688    0.0964    0.0964
+hist_top   func   slow_1p08V_125C    0.3956    0.3964    0.3251    0.3251
+hist_top   func   typ_1p20V_25C      1.8247    1.8241    0.1681    0.1681
+hist_top   func   fast_1p32V_m40C    2.6253    2.6250    0.0782    0.0782
+hist_top   shift  slow_1p08V_125C   22.6925   22.6925    0.3251    0.3251
+hist_top   shift  typ_1p20V_25C     24.6327   24.6317    0.1870    0.1870
+hist_top   shift  fast_1p32V_m40C   25.7594   25.7582    0.0898    0.0898
+=========  =====  ===============  ========  ========  ========  ========
+
+Times are in ns.
 
 5. AXI4-Lite and s_axil_phase
 =============================
@@ -181,8 +260,8 @@ levels, because a cell in a partition sees the drops of both grids in series:
 2.0% (21.6 mV at 1.08 V) inside a partition and 1.0% (10.8 mV) in the top,
 counted from the block's TopMetal2 pins. The drop in the SoC grid up to those
 pins must be budgeted by the SoC on top of the 3%. The sign-off runs of the
-layouts of commit aab1b48, with the partition's Metal5 straps, read 0.13% in
-the partition and 0.09% in the top.
+layouts of commit b8b0c03 read 0.13% in the partition and 0.10% in the
+top.
 
 9. Floorplan and keep-outs
 ==========================
@@ -210,15 +289,17 @@ flat.
 10. Clock port
 ==============
 
-``clk`` is on the west edge on the spine's centre line. The constraints and
-the views assume that an ``sg13g2_buf_4`` drives it. The port net runs about
-1.1 mm on Metal5 to the block's first clock buffer (*Histogrammer: clock
-distribution*, section 7.1). The SoC's clock driver must be at least as
-strong as an ``sg13g2_buf_4``, and a stronger one shortens the block's
-insertion. The load of the port and the shortest and longest clock paths inside the block
+``clk`` is on the west edge on the spine's centre line. The port drives a
+single ``sg13g2_buf_8`` (``clock_input``) in the first rows inside the
+edge, less than 20 um from the port, so the SoC's clock driver sees one
+buffer input and a few um of wire, about 10 fF in all, whatever the tree
+behind it. The top's clock report fails if the port drives anything else or
+the buffer stands further away. The constraints and the views assume that an
+``sg13g2_buf_4`` drives the port, and the SoC's clock driver must be at least
+as strong. The load of the port and the shortest and longest clock paths inside the block
 are given in section 12.4 for each corner, from the block's Liberty model.
-Measured flat from the port, the block's registers and SRAMs are clocked 2.28
-to 2.83 ns after ``clk`` at the slow corner and 1.00 to 1.28 ns at the fast
+Measured flat from the port, the block's registers and SRAMs are clocked 2.04
+to 2.46 ns after ``clk`` at the slow corner and 0.91 to 1.14 ns at the fast
 corner, as given in *Histogrammer: clock distribution*, section 7.3.
 
 11. State of the views
@@ -226,14 +307,14 @@ corner, as given in *Histogrammer: clock distribution*, section 7.3.
 
 Both levels are routed to GDS and repaired by a scripted ECO. The LEF and
 Liberty of each level are written one corner per session from its routed
-database, and the netlists and SPEF of both levels come from the sign-off
-extraction. The design is not signed off. The partition's whole sign-off
+database, the netlists and SPEF of both levels come from the sign-off
+extraction, and the SDC is written for the hand-off (section 4.1). The views
+are those of release 1.1 (``runs/release_1.1.rst``), built from commit
+b8b0c03. The design is not signed off. The partition's whole sign-off
 passes. The top's passes every check but its mutant draw (25 of 30 caught
-against 26), and its die is larger than the specification's goal, because it
-was derived from the first-estimate partition outline. Both items stand in
-the list of open items with their figures. The die and the partition grid
-are being changed, so every figure of section 12 and the IR and clock figures
-above must be refreshed from the rebuilt layouts.
+against 26), which stands in the list of open items with a ``tool:`` reason.
+Both levels carry spare gates for metal-only ECOs (specification, section
+10.4), found with ``get_cells spare_*``.
 
 12. Figures
 ===========

@@ -523,6 +523,16 @@ macro samples them well after its clock edge. A path into these inputs
 therefore has 0.9 to 1.2 ns more time than a path into a flop, which covers
 the delay added there for hold.
 
+The SRAM inputs allow 0.595 ns of transition at the slow corner. The
+flow's repair times its wires without parasitics and judges the driver pin,
+so the partition's ECO, with the extracted parasitics loaded, puts a buffer
+beside every SRAM input whose transition exceeds 80% of that limit, and sizes
+every driver that switches slower than 0.5 ns on a path under 1.0 ns of
+setup slack for its load (at most 40 fF a unit of drive), or buffers it
+where the kit has no larger size (``eco/sram_inputs.tcl``,
+``eco/slow_drivers.tcl``). These took the partition's setup slack from
++0.012 ns to +0.392 ns at sign-off (*Release 1.1*, section 2.2).
+
 10. Floorplan
 =============
 
@@ -713,6 +723,55 @@ Ports                          Reason
                                the first placement from the west column.
 =============================  =================================================
 
+10.4 Spare cells
+----------------
+
+Both levels carry groups of tied-off spare gates, so that a late logic fix
+can be wired in the metal layers without moving a cell. Each group holds the
+cells in the following table side by side in one row. Three
+``sg13g2_tielo`` cells hold every input, none of them more than six.
+
+====================  ==============  =====================================
+Cell                  Name suffix     Inputs tied
+====================  ==============  =====================================
+``sg13g2_inv_2``      ``inv``         A
+``sg13g2_buf_2``      ``buf``         A
+``sg13g2_nand2_1``    ``nand2``       A, B
+``sg13g2_nor2_1``     ``nor2``        A, B
+``sg13g2_a21oi_1``    ``a21oi``       A1, A2, B1
+``sg13g2_mux2_1``     ``mux2``        A0, A1, S
+``sg13g2_sdfrbpq_1``  ``flop``        D, SCD, SCE, CLK, RESET_B
+``sg13g2_tielo`` x 3  ``tie_logic``,  the inputs above, by group of cells
+                      ``tie_complex``,
+                      ``tie_flop``
+====================  ==============  =====================================
+
+Every cell is named ``spare_<group>_<suffix>``, so an ECO script finds the
+spares with ``get_cells spare_*``, and each tie net is the tie cell's name
+with ``_net``. The groups are created after global placement, ahead of
+placement repair, and detailed placement takes each cell to the nearest free
+site. Their sites are chosen on every fifth row, every 20 um along it and
+10 um inside its ends. Farthest-point seeds are refined by k-means over those
+sites, so the groups spread evenly over the rows, the partition's bank
+channels and readout band included. The counts are given in the following
+table, against the routed level's own cells on the layouts of release 1.1
+(filler, tap and antenna cells and macros left out).
+
+=========  ======  =====  ============  ==============  ======================
+Level      Groups  Cells  Level cells   Share of cells  Nearest group (um)
+=========  ======  =====  ============  ==============  ======================
+Partition      20    200        18,852  1.1%            69 to 208, mean 155
+Top            16    160        13,753  1.2%            156 to 300, mean 203
+=========  ======  =====  ============  ==============  ======================
+
+The gates, the tie cells and the tie nets are ``dont_touch``, so repair
+leaves them alone, and their supply pins are joined when they are created,
+because the flow's global connection skips ``dont_touch`` cells. The flop is
+not ``dont_touch``, because a ``dont_touch`` flop stops the tree builder.
+With its clock tied it is no sink of the tree, and the floorplan, scan and
+clock checks count it apart from the chains and the tree. The spares are
+added after synthesis, so they are not in the synthesized cell counts.
+
 11. Power grid
 ==============
 
@@ -784,9 +843,11 @@ and TopMetal1 (0.021 ohm per square), so it takes the smaller share.
 12.1 Structure
 --------------
 
-The clock port is on the west edge on the spine's centre line. A trunk runs
-1,314 um along the centre line to the die centre, where the root clock gates
-sit. The branches from the die centre are listed in the following table.
+The clock port is on the west edge on the spine's centre line. An
+``sg13g2_buf_8`` within 20 um of the port takes the port net, so that the
+SoC's clock driver sees one buffer input and a few um of wire. From it a
+trunk runs 1,302 um along the centre line to the die centre, where the root
+clock gates sit. The branches from the die centre are listed in the following table.
 Every gate has a test enable driven by ``scan_en``, so the whole tree is
 clocked in scan shift.
 
