@@ -58,3 +58,9 @@ hist_chan_leaves_fourth,partition,eco,-0.041,0.00,-0.028,0,,,flow extraction aft
 hist_chan_signoff_fourth,partition,signoff,0.012,0.00,0.074,0,0,274553,budget with the top's branch buffer; leaf step ahead of the ECO; SIGNOFF PASS; spread 0.183 ns flat
 hist_top_signoff_fourth,top,signoff,0.310,0.00,0.063,0,0,271197,tree and balance to the branch buffers plus the mean latency; SIGNOFF OPEN on the mutant bar only; flat branches -0.039 to +0.004 ns
 hist_release_fourth,top,signoff,0.310,0.00,0.063,0,0,271197,make signoff on a clean clone of 6234364 in 79 min; DEFs equal and GDS equal by strmcmp; every figure equal; exit 0
+hist_chan_slow_drivers_trial,partition,signoff,0.640,0.00,0.052,0,,,slow-driver step tried on the fourth pass's routed partition; sign-off timing checks only
+hist_chan_signoff_r11_first,partition,signoff,0.391,0.00,0.033,0,0,276130,spare cells and slow-driver step; electrical FAIL: A_MEN of u_bank_even/u_mem1 at 0.618 ns
+hist_chan_signoff_r11,partition,signoff,0.392,0.00,0.031,0,0,276177,SRAM input buffers added; SIGNOFF PASS; release run PASS
+hist_top_signoff_r11_first,top,signoff,0.366,0.00,0.058,0,0,273740,clock input buffer and spare cells; SIGNOFF OPEN on mutants; flat clock report failed: table branch -0.141 ns at the fast corner
+hist_top_signoff_r11_table,top,signoff,,,,0,,,table gate among its sinks; electrical FAIL: wire6772 321 fF; run stopped after the failure
+hist_top_signoff_r11,top,signoff,0.396,0.00,0.078,0,0,273740,ECO repair buffers made sg13g2_buf_4; SIGNOFF OPEN on mutants only; flat branches -0.050 to +0.007 ns
