@@ -211,9 +211,21 @@ its ``tool:`` reason, and ``make masking-checks`` stands in
 
 ``make signoff CORES=6`` was started once on a clean clone of commit e08f997
 (the layouts' commit b8b0c03 with the recorded sign-off figures), with the
-specification lock beside it and an empty home folder, and left alone. Its
-result had not come in when this record was written, so the rebuild of
-release 1.1 is not yet shown to reproduce these layouts.
+specification lock beside it and an empty home folder, and left alone at
+16:49. Both levels were rebuilt from RTL to GDS, ECOs and the balance pass
+included, in about 62 minutes. Its layouts against the working build are
+given in the following table.
+
+==========================================  ==================================
+Compared                                    Result
+==========================================  ==================================
+Routed DEF and netlist of each level        equal, byte for byte
+GDS of each level                           equal by ``strmcmp``
+Partition budget file                       equal
+==========================================  ==================================
+
+The clone's sign-off runs and own checks had not finished when this record
+was written, so its verdicts and figures are not yet compared here.
 
 7. Not checked
 ==============

@@ -26,11 +26,11 @@ again for this release, so their item in `signoff/pending` carries a `tool:`
 reason and `make masking-checks` (in CI) stands in, showing on all ten bench
 runs that their effects stay inside the design (`runs/hist_top_mutants.rst`).
 Every one of the project's own checks passes on these layouts.
-`make signoff` from a clean clone of the release commit has been started
-and its result is not yet recorded (`runs/release_1.1.rst`, section 6); for
-release 1.0 and the fourth pass it reproduced every figure, in 79 to 81
-minutes here at `CORES=6` and 185 minutes on another machine, so its time
-varies by machine.
+`make signoff` on a clean clone of the release commit rebuilt both layouts
+equal to these (DEFs byte for byte, GDS by `strmcmp`) in about 62 minutes
+at `CORES=6` (`runs/release_1.1.rst`, section 6); its sign-off runs had not
+finished when this was written. The time varies by machine: 185 minutes
+have been seen at `CORES=6` elsewhere.
 
 ## Targets and results
 
