@@ -213,7 +213,7 @@ its ``tool:`` reason, and ``make masking-checks`` stands in
 (the layouts' commit b8b0c03 with the recorded sign-off figures), with the
 specification lock beside it and an empty home folder, and left alone at
 16:49. Both levels were rebuilt from RTL to GDS, ECOs and the balance pass
-included, in about 62 minutes. Its layouts against the working build are
+included, in 60 minutes. Its layouts against the working build are
 given in the following table.
 
 ==========================================  ==================================

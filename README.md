@@ -27,7 +27,7 @@ reason and `make masking-checks` (in CI) stands in, showing on all ten bench
 runs that their effects stay inside the design (`runs/hist_top_mutants.rst`).
 Every one of the project's own checks passes on these layouts.
 `make signoff` on a clean clone of the release commit rebuilt both layouts
-equal to these (DEFs byte for byte, GDS by `strmcmp`) in about 62 minutes
+equal to these (DEFs byte for byte, GDS by `strmcmp`) in 60 minutes
 at `CORES=6` (`runs/release_1.1.rst`, section 6); its sign-off runs had not
 finished when this was written. The time varies by machine: 185 minutes
 have been seen at `CORES=6` elsewhere.
