@@ -213,7 +213,7 @@ its ``tool:`` reason, and ``make masking-checks`` stands in
 (the layouts' commit b8b0c03 with the recorded sign-off figures), with the
 specification lock beside it and an empty home folder, and left alone at
 16:49. Both levels were rebuilt from RTL to GDS, ECOs and the balance pass
-included, in 60 minutes. Its layouts against the working build are
+included, in 60 minutes. Its results against the working build are
 given in the following table.
 
 ==========================================  ==================================
@@ -222,10 +222,21 @@ Compared                                    Result
 Routed DEF and netlist of each level        equal, byte for byte
 GDS of each level                           equal by ``strmcmp``
 Partition budget file                       equal
+Partition verdict                           SIGNOFF PASS, 30 checks
+Top verdict                                 SIGNOFF OPEN, 30 checks pass,
+                                            mutants open (``tool:``)
+Sign-off figures, both levels               equal, but for the RTL simulation
+                                            time
+Hand-off SDC of both levels                 equal, byte for byte
+Hand-off comparison with sign-off           pass, both levels
+Flat timing, clock report, hold area        pass, the same figures
+Scan shift, reset simulation                pass
 ==========================================  ==================================
 
-The clone's sign-off runs and own checks had not finished when this record
-was written, so its verdicts and figures are not yet compared here.
+In the clone, ``record`` compared both levels' figures with
+``runs/signoff.csv`` and passed. Its idle power run and the figures step
+were still running when this record was written at 18:17, 88 minutes after
+the start, so they are not compared here.
 
 7. Not checked
 ==============
