@@ -235,7 +235,7 @@ Scan shift, reset simulation                pass
 
 In the clone, ``record`` compared both levels' figures with
 ``runs/signoff.csv`` and passed. Its idle power run and the figures step
-were still running when this record was written at 18:17, 88 minutes after
+were still running when this record was written at 18:16, 87 minutes after
 the start, so they are not compared here.
 
 7. Not checked
