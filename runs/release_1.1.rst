@@ -231,12 +231,14 @@ Hand-off SDC of both levels                 equal, byte for byte
 Hand-off comparison with sign-off           pass, both levels
 Flat timing, clock report, hold area        pass, the same figures
 Scan shift, reset simulation                pass
+Idle power                                  8.00%, pass
+Generated figures in ``doc/figures``        equal, but for the commit named
+                                            (e08f997, the clone's own)
 ==========================================  ==================================
 
 In the clone, ``record`` compared both levels' figures with
-``runs/signoff.csv`` and passed. Its idle power run and the figures step
-were still running when this record was written at 18:16, 87 minutes after
-the start, so they are not compared here.
+``runs/signoff.csv`` and passed. ``make signoff`` exited 0 after 5,375 s
+(90 minutes), 60 of them in the two flows.
 
 7. Not checked
 ==============

@@ -64,4 +64,4 @@ hist_chan_signoff_r11,partition,signoff,0.392,0.00,0.031,0,0,276177,SRAM input b
 hist_top_signoff_r11_first,top,signoff,0.366,0.00,0.058,0,0,273740,clock input buffer and spare cells; SIGNOFF OPEN on mutants; flat clock report failed: table branch -0.141 ns at the fast corner
 hist_top_signoff_r11_table,top,signoff,,,,0,,,table gate among its sinks; electrical FAIL: wire6772 321 fF; run stopped after the failure
 hist_top_signoff_r11,top,signoff,0.396,0.00,0.078,0,0,273740,ECO repair buffers made sg13g2_buf_4; SIGNOFF OPEN on mutants only; flat branches -0.050 to +0.007 ns
-hist_release_r11,top,signoff,0.396,0.00,0.078,0,0,273740,make signoff on a clean clone of e08f997: DEFs and netlists equal byte for byte and GDS equal by strmcmp; both verdicts and sign-off figures equal; hand-off, flat, clock, hold-area, scan and reset checks pass; idle power and figures not finished at 87 min
+hist_release_r11,top,signoff,0.396,0.00,0.078,0,0,273740,make signoff on a clean clone of e08f997: DEFs and netlists equal byte for byte and GDS equal by strmcmp; both verdicts and sign-off figures equal; hand-off, flat, clock, hold-area, idle power, scan and reset checks pass; figures equal but for the commit named; exit 0 in 90 min

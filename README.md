@@ -30,9 +30,8 @@ Every one of the project's own checks passes on these layouts.
 equal to these (DEFs byte for byte, GDS by `strmcmp`) in 60 minutes
 at `CORES=6`, and its sign-off runs and own checks gave the same verdicts
 and figures (`runs/release_1.1.rst`, section 6). The whole `make signoff`
-took more than 87 minutes here at `CORES=6` (its last steps had not ended
-when this was written); the time varies by machine, and 185 minutes have
-been seen at `CORES=6` elsewhere.
+took 90 minutes here at `CORES=6` and exited 0; the time varies by
+machine, and 185 minutes have been seen at `CORES=6` elsewhere.
 
 ## Targets and results
 
