@@ -12,8 +12,17 @@ PYTHON  ?= python3
 
 # Top of the release: release 1.2 is ECO 1 on the routed top of release
 # 1.1. TOP_RELEASE=1.1 gives release 1.1's top to the hand-off and checks.
+# GRADE=125 selects the 125 MHz grade instead, built from the release 1.2
+# sources into folders of its own.
 TOP_RELEASE ?= 1.2
-ifeq ($(TOP_RELEASE),1.1)
+GRADE       ?=
+ifeq ($(GRADE),125)
+TOP_RELEASE_CONFIG   := signoff/hist_top_125.toml
+TOP_RELEASE_DESIGN   := designs/hist_top_125.json
+TOP_RELEASE_BUILD    := build/hist_top_125
+TOP_RELEASE_ABSTRACT := top-abstract
+HANDOFF_TOP          ?= build/signoff/hist_top_125_full
+else ifeq ($(TOP_RELEASE),1.1)
 TOP_RELEASE_CONFIG   := signoff/hist_top.toml
 TOP_RELEASE_DESIGN   := designs/hist_top.json
 TOP_RELEASE_BUILD    := build/hist_top
@@ -26,13 +35,18 @@ TOP_RELEASE_BUILD    := build/hist_top_eco1
 TOP_RELEASE_ABSTRACT := eco1-abstract
 HANDOFF_TOP          ?= build/signoff/hist_top_eco1_full
 endif
+CHAN_RELEASE_CONFIG := signoff/hist_chan$(if $(GRADE),_$(GRADE)).toml
+CHAN_RELEASE_BUILD  := build/hist_chan$(if $(GRADE),_$(GRADE))
 TOP_ODB      ?= $(TOP_RELEASE_BUILD)/results/6_final.odb
+CHAN_ODB     ?= $(CHAN_RELEASE_BUILD)/results/6_final.odb
 TOP_RUNS     ?= $(basename $(notdir $(TOP_RELEASE_CONFIG)))
 SCAN_TOP_ODB ?= $(TOP_RELEASE_BUILD)/results/6_final.odb
-XSIM_ARGS    ?= --design $(TOP_RELEASE_DESIGN)
+XSIM_ARGS    ?= --design $(TOP_RELEASE_DESIGN) $(if $(GRADE),--work build/own_checks/reset_xsim_$(GRADE))
 MASKING_ARGS ?= --design $(TOP_RELEASE_DESIGN)
 
-.PHONY: all test ci ci-scan bench verify idle-power-chan idle-power signoff handoff handoff-chan handoff-top clean
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=125
+
+.PHONY: all test ci ci-release ci-scan grade-verify grade-ci bench verify idle-power-chan idle-power signoff signoff-1.2 signoff-125 handoff handoff-chan handoff-top clean
 
 all: test
 
@@ -55,7 +69,27 @@ verify:
 
 test: ci
 
-ci: verify eco1-verify model-test reset-xsim masking-checks split-nets-cases chan-ci ci-scan top-ci
+# The grade's checks run beside the release's, each make with its own
+# build folders, after the patched sources that both read
+ci: grade-src
+	$(MAKE) --no-print-directory grade-ci > build/grade-ci.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-release; base=$$?; \
+	wait $$grade; grade=$$?; \
+	cat build/grade-ci.log; \
+	echo "make ci-release: exit $$base, make grade-ci: exit $$grade"; \
+	test $$base -eq 0 -a $$grade -eq 0
+
+ci-release: verify eco1-verify model-test reset-xsim masking-checks split-nets-cases chan-ci ci-scan top-ci
+
+# The 125 MHz grade: its bench at 8.00 ns and mutants of its own RTL, the
+# merger's equivalence with release 1.2's, the bench with the grade's
+# encoder interval, and both levels' early checks
+grade-verify: grade-src
+	$(SIGNOFF) run signoff/hist_top_125.toml --only lock,design,bench,mutants -j $(CORES) --out build/signoff/verify_top_125
+	$(SIGNOFF) run signoff/hist_chan_125.toml --only lock,design,bench --out build/signoff/bench_chan_125
+
+grade-ci:
+	$(GRADE_MAKE) grade-verify grade-equiv grade-bench chan-ci top-ci
 
 # The checks of the release top read the patched sources of ECO 1.
 ifneq ($(TOP_RELEASE),1.1)
@@ -76,7 +110,7 @@ idle-power-chan:
 	$(PYTHON) scripts/idle_power.py --level signoff/hist_chan.toml --out build/power --cores $(CORES) $(POWER_ARGS)
 
 idle-power:
-	$(PYTHON) scripts/idle_power.py --level $(TOP_RELEASE_CONFIG) --level signoff/hist_chan.toml:4 \
+	$(PYTHON) scripts/idle_power.py --level $(TOP_RELEASE_CONFIG) --level $(CHAN_RELEASE_CONFIG):4 \
 	  --out build/power --cores $(CORES) $(POWER_ARGS)
 
 # ---------------------------------------------------------------------------
@@ -86,26 +120,43 @@ idle-power:
 # Both levels to GDS, the partition's ECO included, then the sign-off command
 # on each level and the project's own checks. It takes hours; -k goes on past
 # a failing check so that every miss is reported.
-signoff:
+signoff-1.2:
 	$(MAKE) --no-print-directory chan-place chan-backend
 	$(MAKE) --no-print-directory top-place top-backend
 	$(MAKE) --no-print-directory eco1-synth eco1-layout
 	$(MAKE) --no-print-directory -k chan-signoff top-signoff eco1-signoff handoff reset-xsim scan-shift-top \
 	  eco1-check eco1-report flat-timing clock-report hold-area idle-power figures
 
+# The 125 MHz grade in folders of its own, with the same checks
+signoff-125:
+	$(GRADE_MAKE) chan-place chan-backend
+	$(GRADE_MAKE) top-place top-backend
+	$(GRADE_MAKE) -k chan-signoff top-signoff handoff reset-xsim scan-shift-top chan-check top-check \
+	  flat-timing clock-report hold-area idle-power grade-bench grade-equiv
+
+# Both grades side by side, each in a make of its own with its log in
+# build/, after the patched sources that both read
+signoff: grade-src
+	mkdir -p build
+	$(MAKE) --no-print-directory -j1 signoff-1.2 > build/signoff-1.2.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory -j1 signoff-125 > build/signoff-125.log 2>&1; grade=$$?; \
+	wait $$base; base=$$?; \
+	echo "make signoff-1.2: exit $$base, make signoff-125: exit $$grade"; \
+	test $$base -eq 0 -a $$grade -eq 0
+
 # ---------------------------------------------------------------------------
 # Hand-off views for chip integration
 # ---------------------------------------------------------------------------
 
-HANDOFF      ?= build/handoff
-HANDOFF_WORK ?= build/handoff_work
+HANDOFF      ?= build/handoff$(if $(GRADE),_$(GRADE))
+HANDOFF_WORK ?= build/handoff_work$(if $(GRADE),_$(GRADE))
 HANDOFF_JOBS ?= 4
-HANDOFF_CHAN ?= build/signoff/hist_chan_full
+HANDOFF_CHAN ?= build/signoff/hist_chan$(if $(GRADE),_$(GRADE))_full
 SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Routed results and views of each level
-HANDOFF_CHAN_RESULTS ?= build/hist_chan/results
-HANDOFF_CHAN_VIEWS   ?= build/hist_chan/views
+HANDOFF_CHAN_RESULTS ?= $(CHAN_RELEASE_BUILD)/results
+HANDOFF_CHAN_VIEWS   ?= $(CHAN_RELEASE_BUILD)/views
 HANDOFF_TOP_RESULTS  ?= $(TOP_RELEASE_BUILD)/results
 HANDOFF_TOP_VIEWS    ?= $(TOP_RELEASE_BUILD)/handoff_views
 TOP_LEF              := $(HANDOFF_TOP_VIEWS)/hist_top.lef
@@ -139,8 +190,8 @@ define copy_level
 endef
 
 handoff-chan:
-	$(call copy_level,hist_chan,$(HANDOFF_CHAN),$(HANDOFF_CHAN_RESULTS),$(HANDOFF_CHAN_VIEWS),signoff/hist_chan.toml)
-	cp constraints/hist_chan_budget.tcl $(HANDOFF)/hist_chan/
+	$(call copy_level,hist_chan,$(HANDOFF_CHAN),$(HANDOFF_CHAN_RESULTS),$(HANDOFF_CHAN_VIEWS),$(CHAN_RELEASE_CONFIG))
+	cp $(CHAN_BUDGET) $(HANDOFF)/hist_chan/hist_chan_budget.tcl
 
 # The top's timing reads the partition's Liberty from its hand-off folder.
 # The clock tree paths of the top's Liberty views are then written from flat
@@ -164,5 +215,7 @@ clean:
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/eco1.mk
+-include flow/grade.mk
 -include tests/tests.mk
+-include tests/grade.mk
 -include scripts/reports.mk

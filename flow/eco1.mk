@@ -8,7 +8,8 @@
 # of the routed release 1.1 top in a build folder of its own.
 ECO1_SRC     := build/eco1/src
 ECO1_BUILD   := $(abspath build/hist_top_eco1)
-ECO1_START   := $(TOP_BUILD)/results/6_final.odb
+ECO1_TOP     := $(abspath build/hist_top)
+ECO1_START   := $(ECO1_TOP)/results/6_final.odb
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
 
 ECO1_ORFS = $(call top_orfs,$(ECO1_BUILD))
@@ -24,18 +25,18 @@ ECO1_VERILOG = $(abspath $(ECO1_SRC)/rtl/hist_pkg.sv) \
 # Patched sources
 # ---------------------------------------------------------------------------
 # The copy is replaced only when its content changes, so that a rerun
-# leaves the synthesized netlist alone.
+# leaves the synthesized netlist alone. Each run patches a folder of its
+# own, so that two makes side by side do not meet.
 eco1-src:
-	rm -rf build/eco1/next
-	mkdir -p build/eco1/next
-	cp -r rtl tb build/eco1/next/
+	mkdir -p build/eco1
+	next=$$(mktemp -d build/eco1/next.XXXXXX) && cp -r rtl tb $$next/ && \
 	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d build/eco1/next < $$patch || exit 1; \
-	done
-	if diff -r -q build/eco1/next $(ECO1_SRC) >/dev/null 2>&1; then \
-	  rm -rf build/eco1/next; \
+	  patch -p1 --no-backup-if-mismatch -d $$next < $$patch || exit 1; \
+	done && \
+	if diff -r -q $$next $(ECO1_SRC) >/dev/null 2>&1; then \
+	  rm -rf $$next; \
 	else \
-	  rm -rf $(ECO1_SRC) && mv build/eco1/next $(ECO1_SRC); \
+	  rm -rf $(ECO1_SRC) && mv $$next $(ECO1_SRC); \
 	fi
 
 # Same synthesis script and settings as the release top, on the patched RTL
@@ -53,8 +54,8 @@ eco1-layout:
 	rm -rf $(ECO1_BUILD)/results/6_* $(ECO1_BUILD)/results/eco1 $(ECO1_BUILD)/logs/6_*
 	mkdir -p $(ECO1_BUILD)/results/eco1
 	cp $(ECO1_START) $(ECO1_BUILD)/results/eco1/start.odb
-	cp $(TOP_BUILD)/results/6_final.sdc $(ECO1_BUILD)/results/6_1_fill.sdc
-	$(PYTHON) eco/eco1/find_taps.py --netlist $(TOP_BUILD)/results/6_final.v \
+	cp $(ECO1_TOP)/results/6_final.sdc $(ECO1_BUILD)/results/6_1_fill.sdc
+	$(PYTHON) eco/eco1/find_taps.py --netlist $(ECO1_TOP)/results/6_final.v \
 	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --out $(ECO1_BUILD)/results/eco1/taps.tcl
 	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1/connect.tcl) \

@@ -5,8 +5,13 @@
 # Sign-off SDC procedures, which the constraints source outside a sign-off session
 export SIGNOFF_SDC_PROCS ?= $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
 
-CHAN_BUILD  := $(abspath build/hist_chan)
-CHAN_CONFIG := $(abspath flow/hist_chan/config.mk)
+# GRADE=125 selects the 125 MHz grade, with its own configuration, build
+# folder, constraints and sign-off; unset, the targets build release 1.2.
+GRADE       ?=
+CHAN_LEVEL  := hist_chan$(if $(GRADE),_$(GRADE))
+CHAN_BUILD  := $(abspath build/$(CHAN_LEVEL))
+CHAN_CONFIG := $(abspath flow/$(CHAN_LEVEL)/config.mk)
+CHAN_BUDGET := constraints/$(CHAN_LEVEL)_budget.tcl
 CHAN_CORES  ?= 6
 
 # The flow in a work folder of its own: $(1)
@@ -26,7 +31,8 @@ CHAN_ORFS = $(call chan_orfs,$(CHAN_BUILD))
 # ---------------------------------------------------------------------------
 # Implementation
 # ---------------------------------------------------------------------------
-chan-synth:
+# The grade synthesizes the release 1.2 sources, patched by ECO 1.
+chan-synth: $(if $(GRADE),grade-src)
 	$(CHAN_ORFS) synth
 
 chan-floorplan: chan-synth
@@ -120,7 +126,7 @@ chan-budget:
 	$(CHAN_ORFS) run RUN_SCRIPT=$(abspath flow/hist_chan/clock_budget.tcl) \
 	  RUN_LOG_NAME_STEM=$(CHAN_BUDGET_STAGE)_clock_budget \
 	  CHAN_BUDGET_STAGE=$(CHAN_BUDGET_STAGE) \
-	  CHAN_BUDGET_FILE=$(abspath constraints/hist_chan_budget.tcl)
+	  CHAN_BUDGET_FILE=$(abspath $(CHAN_BUDGET))
 
 # Timing, electrical checks and cell usage of any saved stage.
 CHAN_REPORT_STAGE ?= 4_cts
@@ -160,7 +166,7 @@ chan-image:
 	  -rd gds=$(CHAN_BUILD)/results/6_final.gds \
 	  -rd spares=$(CHAN_BUILD)/results/6_final.def \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  -rd size=900x600 -rd png=runs/hist_chan_layout.png
+	  -rd size=900x600 -rd png=runs/$(CHAN_LEVEL)_layout.png
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -182,12 +188,12 @@ chan-timing:
 	  RUN_LOG_NAME_STEM=3_9_place_timing
 
 chan-early:
-	signoff run signoff/hist_chan.toml --early build/hist_chan/results/3_place.odb --out build/hist_chan/early
+	signoff run signoff/$(CHAN_LEVEL).toml --early $(CHAN_BUILD)/results/3_place.odb --out $(CHAN_BUILD)/early
 
 chan-ci: chan-place chan-check chan-early
 
 chan-signoff:
-	$(SIGNOFF) run signoff/hist_chan.toml -j $(CORES) --out build/signoff/hist_chan_full
+	$(SIGNOFF) run signoff/$(CHAN_LEVEL).toml -j $(CORES) --out build/signoff/$(CHAN_LEVEL)_full
 
 chan-clean:
 	rm -rf $(CHAN_BUILD)/results $(CHAN_BUILD)/logs $(CHAN_BUILD)/reports $(CHAN_BUILD)/objects

@@ -5,16 +5,17 @@
 # Sign-off SDC procedures, which the constraints source outside a sign-off session
 export SIGNOFF_SDC_PROCS ?= $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
 
-TOP_BUILD  := $(abspath build/hist_top)
-TOP_CONFIG := $(abspath flow/hist_top/config.mk)
+TOP_LEVEL  := hist_top$(if $(GRADE),_$(GRADE))
+TOP_BUILD  := $(abspath build/$(TOP_LEVEL))
+TOP_CONFIG := $(abspath flow/$(TOP_LEVEL)/config.mk)
 TOP_CORES  ?= 4
 
 # The partition's own views once its flow has written them, otherwise views
 # derived from its planned outline and port budget. Its GDS and clock
 # budget are read from where its flow writes them.
-TOP_CHAN_VIEWS  := $(if $(wildcard build/hist_chan/views/hist_chan.lef),$(abspath build/hist_chan/views),$(TOP_BUILD)/views)
-TOP_CHAN_GDS    := $(abspath build/hist_chan/results/6_final.gds)
-TOP_CHAN_BUDGET := $(abspath constraints/hist_chan_budget.tcl)
+TOP_CHAN_VIEWS  := $(if $(wildcard $(CHAN_BUILD)/views/hist_chan.lef),$(CHAN_BUILD)/views,$(TOP_BUILD)/views)
+TOP_CHAN_GDS    := $(CHAN_BUILD)/results/6_final.gds
+TOP_CHAN_BUDGET := $(abspath $(CHAN_BUDGET))
 
 top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -41,7 +42,7 @@ $(TOP_BUILD)/views/hist_chan.lef: flow/hist_top/partition_budget_views.py rtl/hi
 
 top-views: $(TOP_BUILD)/views/hist_chan.lef
 
-top-synth: top-views
+top-synth: top-views $(if $(GRADE),grade-src)
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
@@ -181,7 +182,7 @@ top-grt-timing:
 
 # Picture of the placed top for the run records
 top-image:
-	IMAGE_ODB=$(TOP_BUILD)/results/3_place.odb IMAGE_FILE=$(abspath runs/hist_top_place.png) \
+	IMAGE_ODB=$(TOP_BUILD)/results/3_place.odb IMAGE_FILE=$(abspath runs/$(TOP_LEVEL)_place.png) \
 	  openroad -python -exit -no_splash -threads $(TOP_CORES) flow/hist_top/layout_image.py
 
 # Picture of the routed top for the README and the run records
@@ -190,18 +191,18 @@ top-layout-image:
 	  -rd gds=$(TOP_BUILD)/results/6_final.gds \
 	  -rd spares=$(TOP_BUILD)/results/6_final.def \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  -rd size=900x716 -rd png=runs/hist_top_layout.png
+	  -rd size=900x716 -rd png=runs/$(TOP_LEVEL)_layout.png
 
 top-early:
-	$(SIGNOFF) run signoff/hist_top.toml --early $(TOP_BUILD)/results/3_place.odb --out $(TOP_BUILD)/early
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/results/3_place.odb --out $(TOP_BUILD)/early
 
 # Synthesis and the constraints held against the synthesized netlist. A
 # signoff FAIL exits 1 and stops make.
 top-ci: top-synth
-	$(SIGNOFF) run signoff/hist_top.toml --early $(TOP_BUILD)/results/1_2_yosys.v --out $(TOP_BUILD)/early_synth
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/results/1_2_yosys.v --out $(TOP_BUILD)/early_synth
 
 top-signoff:
-	$(SIGNOFF) run signoff/hist_top.toml -j $(CORES) --out build/signoff/hist_top_full
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(CORES) --out build/signoff/$(TOP_LEVEL)_full
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_BUILD)/views

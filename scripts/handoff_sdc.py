@@ -42,6 +42,11 @@ def expand(text, variables):
     return os.path.expandvars(text)
 
 
+def view_name(level, mode):
+    """Hand-off SDC of a mode, named after the level whatever the source's name."""
+    return f"{level}{'' if mode == 'func' else '_' + mode}.sdc"
+
+
 def read_config(path):
     config = tomllib.loads(path.read_text())
     variables = config.get("vars", {})
@@ -352,7 +357,7 @@ def rewrite(source, level, mode, choices, corners):
         raise HandoffError(f"{source}: no banner")
     title = f"{TITLES.get(level, level)}, {MODE_TITLES.get(mode, mode + ' mode')}"
     found[:3] = [("comment", RULE),
-                 ("comment", f"# {source.name} : {title}, from scripts/handoff_sdc.py"),
+                 ("comment", f"# {view_name(level, mode)} : {title}, from scripts/handoff_sdc.py"),
                  ("comment", RULE),
                  ("blank", ""),
                  ("comment", f"# Written by make handoff from constraints/{source.name} and the final"),
@@ -401,7 +406,7 @@ def main():
             clocks = set.union(*(set(references) for references, _ in by_corner.values()))
             choices = {clock: choose(clock, by_corner) for clock in sorted(clocks)}
             text = rewrite(sdc, level, mode, choices, corners)
-            target = args.out / sdc.name
+            target = args.out / view_name(level, mode)
             target.write_text(text)
             for clock, choice in choices.items():
                 how = "sign-off's pin at every corner, " if choice.get("same") else ""

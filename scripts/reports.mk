@@ -3,9 +3,9 @@
 # ===========================================================================
 
 PYTHON       ?= python3
-REPORT_WORK  := build/reports
-TOP_HANDOFF  ?= build/handoff/hist_top
-CHAN_HANDOFF ?= build/handoff/hist_chan
+REPORT_WORK  := build/reports$(if $(GRADE),_$(GRADE))
+TOP_HANDOFF  ?= $(HANDOFF)/hist_top
+CHAN_HANDOFF ?= $(HANDOFF)/hist_chan
 TOP_ODB      ?= build/hist_top/results/6_final.odb
 CHAN_ODB     ?= build/hist_chan/results/6_final.odb
 REPORT_JOBS  ?= 2

@@ -4,10 +4,10 @@
 
 PYTHON       ?= python3
 XSIM_ARGS    ?=
-SCAN_ODB     ?= build/hist_chan/results/6_final.odb
+SCAN_ODB     ?= $(CHAN_RELEASE_BUILD)/results/6_final.odb
 SCAN_TOP_ODB ?= build/hist_top/results/6_final.odb
 SCAN_ARGS    ?=
-SCAN_WORK    := build/own_checks/scan_shift
+SCAN_WORK    := build/own_checks/scan_shift$(if $(GRADE),_$(GRADE))
 
 .PHONY: reset-xsim masking-checks scan-shift scan-shift-top split-nets-cases
 

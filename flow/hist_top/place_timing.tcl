@@ -4,7 +4,6 @@
 
 # The placed database is timed in the functional mode, as sign-off reads it:
 # slow Liberty only, scan_en and test_mode held at 0, placement parasitics.
-set root [file normalize [file join [file dirname [info script]] .. ..]]
 
 # The global routed database is timed in the same way, on its routes and
 # its built clock tree.
@@ -18,7 +17,7 @@ set ::env(SIGNOFF_MODE) func
 # On a built tree the port budgets count from the mean clock arrival, which
 # the sign-off SDC procedures measure only when told that the tree exists.
 set ::clock_tree_built [expr {$stage ne "3_place"}]
-read_sdc $root/constraints/hist_top.sdc
+read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "3_place"} {
   estimate_parasitics -placement

@@ -1,0 +1,39 @@
+# ===========================================================================
+# config.mk : ORFS settings for the top level, 125 MHz grade
+# ===========================================================================
+
+GRADE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+GRADE_SRC  := $(GRADE_ROOT)/build/grade125/src
+
+include $(GRADE_ROOT)/flow/hist_top/config.mk
+
+# Release 1.2 sources (the frozen RTL with ECO 1's patch) and the grade's patch
+export VERILOG_FILES = $(GRADE_SRC)/rtl/hist_pkg.sv \
+                       $(sort $(wildcard $(GRADE_SRC)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(GRADE_SRC)/rtl/chan/*.sv)) \
+                       $(sort $(wildcard $(GRADE_SRC)/rtl/top/*.sv))
+
+export SDC_FILE = $(GRADE_ROOT)/constraints/hist_top_125.sdc
+export TOP_SDC  = $(SDC_FILE)
+
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The tree builder moves a root gate to the middle of the net it drives
+# unless the gate is FIRM. The AXI gate's sinks lie 470 um from the centre,
+# so at 300 um it stands among them by the script's rule, and every root
+# gate is held where the script puts it.
+export TOP_GATE_FAR_SINKS = 300
+export TOP_GATES_FIRM     = 1
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# The merger's paths from m_axis_tready missed by 0.32 ns after the tree in
+# single-corner timing, while the repair of the flow's two-corner session
+# stopped at -0.28 ns on the STATUS read path from the same port, which that
+# session times 0.5 ns short because the generated clk_axi mixes the
+# corners' latencies. A larger margin keeps repair working on the merger.
+export SETUP_SLACK_MARGIN = 0.30
