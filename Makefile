@@ -42,7 +42,7 @@ CHAN_ODB     ?= $(CHAN_RELEASE_BUILD)/results/6_final.odb
 TOP_RUNS     ?= $(basename $(notdir $(TOP_RELEASE_CONFIG)))
 SCAN_TOP_ODB ?= $(TOP_RELEASE_BUILD)/results/6_final.odb
 XSIM_ARGS    ?= --design $(TOP_RELEASE_DESIGN) $(if $(GRADE),--work build/own_checks/reset_xsim_$(GRADE))
-MASKING_ARGS ?= --design $(TOP_RELEASE_DESIGN)
+MASKING_ARGS ?= --design $(TOP_RELEASE_DESIGN) $(if $(GRADE),--work build/own_checks/masking_checks_$(GRADE))
 
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=125
 
@@ -92,7 +92,9 @@ grade-ci:
 	$(GRADE_MAKE) grade-verify grade-equiv grade-bench chan-ci top-ci
 
 # The checks of the release top read the patched sources of ECO 1.
-ifneq ($(TOP_RELEASE),1.1)
+ifneq ($(GRADE),)
+reset-xsim masking-checks: grade-src
+else ifneq ($(TOP_RELEASE),1.1)
 reset-xsim masking-checks: eco1-src
 endif
 
@@ -132,7 +134,7 @@ signoff-125:
 	$(GRADE_MAKE) chan-place chan-backend
 	$(GRADE_MAKE) top-place top-backend
 	$(GRADE_MAKE) -k chan-signoff top-signoff handoff reset-xsim scan-shift-top chan-check top-check \
-	  flat-timing clock-report hold-area idle-power grade-bench grade-equiv
+	  flat-timing clock-report hold-area idle-power grade-bench grade-equiv masking-checks
 
 # Both grades side by side, each in a make of its own with its log in
 # build/, after the patched sources that both read

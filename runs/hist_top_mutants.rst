@@ -180,3 +180,160 @@ The top's sign-off stays OPEN on its mutant bar alone. The three control
 survivors left (90, 94, 97, each a register without reset) were not studied
 further, because the control bar passes. The whole sign-off was not run
 again, since neither the RTL nor the layout changed.
+
+7. The 125 MHz grade
+====================
+
+7.1 Survivors
+-------------
+
+The grade's mutant check (``signoff/hist_top_125.toml``, on the grade's
+sources) also ends 25 of 30 caught in the draw over all modules, against 26
+needed. The grade's patch changes only the point merger and adds
+``late_select``, so the draw falls on other sites than the release's. Four of
+its five survivors are release mutants under new numbers, and only 13 is
+new. Release survivor 19 is not in the grade's draw. The survivors are given
+in the following table.
+
+======  =======  ==================================================================================
+Number  Release  Change
+======  =======  ==================================================================================
+12      12       ``rtl/common/sram_2p_512x32.sv:27``: ``u_chan1.u_bank_even.u_mem0.clk`` inverted at
+                 pin ``A_CLK`` of ``u_chan1.u_bank_odd.u_mem1.u_macro``
+13      none     ``rtl/chan/hist_chan.sv:280``: ``u_chan3.ready_odd`` stuck at 1 in
+                 ``ready_even & ready_odd``, in the logic of ``u_chan3.st_ready``
+18      18       ``rtl/common/clock_gate.sv:12``: ``u_clock_reset.u_axi_gate.test_enable`` inverted at
+                 pin ``SCE`` of ``u_clock_reset.u_table_gate.u_cell``
+22      21       ``rtl/chan/hist_bank.sv:389``: ``~other_free`` stuck at 0 in ``pending | ~other_free``,
+                 in the logic of ``u_chan0.u_bank_even.busy``
+28      28       ``rtl/chan/peak_finder.sv:194``: ``u_chan2.u_peak.top1_strength`` is never reset
+======  =======  ==================================================================================
+
+The grade does not change the RTL of 12, 18, 22 and 28, so section 2 holds
+for them as written, 22 under its release number 21.
+
+7.2 What the ports can show
+---------------------------
+
+**13.** ``st_ready`` of a partition is registered from the ready terms of its
+two banks, each the inverse of the bank's ``sweeping``. The sequencer samples
+the four ``st_ready`` bits, and their AND allows the frame start and the end
+of a flush and is ``STATUS`` bit 2. The mutant makes ``st_ready`` of
+partition 3 follow the even bank alone, so it can differ only in a cycle in
+which the even bank has left the reset sweep and the odd bank has not. No
+such cycle exists. Both banks are reset by the same ``core_rst_n``, which
+sets ``sweeping`` and clears ``drain_addr`` in both. No close is taken while
+a bank sweeps (``take = close & ~sweeping``), so ``pending`` stays low, no
+swap happens and ``drain_read`` stays low. ``drain_addr`` therefore counts
+the same 512 steps in both banks, and both clear ``sweeping`` at the same
+edge. The mutant cannot change a port for any input, so no better test can
+catch it.
+
+A scratch proof outside the checkout confirmed this: two ``hist_bank``
+instances with independent inputs and one reset, ABC ``pdr``. It proved the
+two ready terms equal in 10.9 s, with its invariant found at frame 480, close
+to the 512 cycles of the sweep. With the odd bank released one cycle later,
+``bmc3`` found the difference in frame 513. The sign-off proofs, on the
+whole top's cone under a 20 s limit, do not reach that depth.
+
+**22.** The mutated ``busy`` loses its drain term (``~other_free``), which is
+high from the cycle after a swap until the clear write after the last drain
+read. It can change ``st_busy`` of partition 0 only in a cycle in which that
+term is high while ``pending``, ``busy`` of the odd bank and the readout
+arbiter's ``busy`` are all low. A close is pushed into the arbiter when it is
+taken, no later than its swap, so ``level`` is nonzero from the cycle after
+the swap until the grant, and ``reserved`` holds from the grant until
+``report_done``. The report ends only after the last drained word has passed
+the filter and the peak finder, which is later than the clear write two
+cycles after the last read. In and right after the reset sweep both banks
+write clear words in step, so the odd bank's own drain term covers the even
+bank's. As for 13, no input sequence shows the mutant at a port.
+
+7.3 Masking checks
+------------------
+
+With the grade's design file (``make GRADE=125 masking-checks``, or
+``MASKING_ARGS="--design designs/hist_top_125.json"``),
+``scripts/masking_checks.py`` binds the checkers of
+``tests/masking_checks.sv`` as for the release, and in addition those of
+``tests/grade/masking_checks_125.sv``. Its checker ``chan_ready_check``,
+bound into every partition, holds the claim for 13: in every cycle out of
+reset the two bank ready terms are equal. The claim for 22 is the one that
+``chan_busy_check`` holds for the release's 21. Every run of the grade must
+also report from the checkers in the two mutated instances
+(``u_chan3.u_ready_check`` and ``u_chan0.u_busy_check``), and a run without
+either line fails. The release design files bind and require nothing new.
+
+The patches of ``tests/cases/`` name their files from ``rtl/``. The scripts
+now apply them in the folder of the run-time copy that holds ``rtl/``, so
+they also apply to the patched copies of ECO 1 and of the grade, which lie
+under ``build/``.
+
+The figures of the passing run (``--jobs 4``) are given in the following
+table.
+
+===================================  ============================================================
+Checker                              Eleven runs
+===================================  ============================================================
+Bank ready terms, four partitions    822,952 cycles compared, 57,652 in the reset sweep, 0 misses
+Partition busy, four partitions      482,288 drain-term cycles covered (120,571 in partition 0),
+                                     0 misses
+Bank forwarding, eight banks         64,497 read-during-write words forwarded over, 0 misses
+Second peak, four partitions         281,949 cycles valid, 251,855 not yet loaded, 0 misses
+Table read register                  179,511 cycles used, 9,197 unused and unlike, 0 misses
+===================================  ============================================================
+
+Each check of the grade was seen to fail on a bad input, as given in the
+following table. The first patch is new.
+
+=================================  ===========================  ==========================================
+Bad input                          Run                          Result
+=================================  ===========================  ==========================================
+``masking_sweep_skew.patch``       ``test=idle``,               ready terms differ in all four partitions
+                                   ``test=core_reset``          (2 and 17 cycles in each), drain term
+                                                                alone as well, bench passes
+``masking_busy_level.patch``       ``test=collide``             drain term alone in all four partitions,
+                                                                bench fails
+Required checker renamed to        ``test=idle``                ``no report from u_chan4.u_ready_check``
+``u_chan4.u_ready_check``
+=================================  ===========================  ==========================================
+
+The sweep patch releases the odd bank from reset one cycle after the even
+bank. The bench passes with it, so only the checkers see it. The renamed
+checker was a scratch change of the script's table, not kept.
+
+7.4 Longer proofs
+-----------------
+
+With ``patience = 12`` in a run-time copy of the configuration, the mutant
+check ran 248.6 s and left the same five survivors, and the same three in
+the control draw (90, 94, 97). Its proof logs show two cases. For 12 and 18 the proof has no latches once the SRAM macro and the
+clock gate cell are cut out, and its combinational check is satisfiable at
+once. For 13, 22 and 28 the proof was stopped at its 20 s CPU limit and left
+an empty log. The run at the default patience (278.1 s) read an earlier
+version of the grade's merger patch. The survivors do not lie in the merger,
+and the ``patience = 12`` run, on the current sources, gives the same five.
+The key was not kept in ``signoff/hist_top_125.toml``.
+
+7.5 Results
+-----------
+
+The masking checks before and after the grade's checkers are given in the
+following table. The mutant figures do not change, because the checkers are
+not part of the sign-off command's bench.
+
+==================================  ==========================  ==========================
+Figure                              Before                      After
+==================================  ==========================  ==========================
+Draw over all modules               25 of 30 (26 needed)        25 of 30 (26 needed)
+Control draw                        17 of 20 (14 needed)        17 of 20 (14 needed)
+Masking checks, grade               PASS, eleven runs, 245 s    PASS, eleven runs, 226 s
+Masking checks, release 1.2 file    PASS, eleven runs           PASS, eleven runs, 242 s
+Masking checks, release 1.1 file    PASS, ten runs              PASS, ten runs, 211 s
+==================================  ==========================  ==========================
+
+The grade's two passing runs took 226 s and 232 s at ``--jobs 4``, nearly
+all of it the Verilator build. The release runs were built with one job each, beside two
+others. The grade's mutant check stays OPEN on its bar, with its open item
+under ``hist_top_125:mutants:all``. The sign-off command was not run again,
+since no RTL changed.

@@ -18,6 +18,13 @@ ROOT = Path(__file__).resolve().parent.parent
 CHECKS = ROOT / "tests/masking_checks.sv"
 CLOCK_GATE = ROOT / "tests/sg13g2_slgcp_1.v"
 
+# Checkers bound for one design alone, and the checkers that must report
+# from every run of it: those in the instances of that design's survivors
+DESIGN_CHECKS = {
+    "hist_top_125": ([ROOT / "tests/grade/masking_checks_125.sv"],
+                     ["u_chan3.u_ready_check", "u_chan0.u_busy_check"]),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Top bench runs with the masking checks bound in (Verilator)")
@@ -49,6 +56,10 @@ def main():
         if not design_file.is_file():
             raise CheckError(f"{args.design} not found")
         design = json.loads(design_file.read_text())
+        own_checks, required = DESIGN_CHECKS.get(design_file.stem, ([], []))
+        for path in own_checks:
+            if not path.is_file():
+                raise CheckError(f"{path} not found")
         bench = design["bench"]
         tests = args.test or bench["plusargs"]
 
@@ -62,7 +73,7 @@ def main():
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
                    "--top-module", bench["top"], "--Mdir", str(objects), "-o", "bench",
                    "--build-jobs", str(args.jobs)]
-        command += [str(path) for path in models + [CLOCK_GATE] + files + [CHECKS]]
+        command += [str(path) for path in models + [CLOCK_GATE] + files + [CHECKS] + own_checks]
         command += [str(ROOT / name) for name in bench["files"]]
         result = run(command, args.work / "build.log", 900, cwd=ROOT)
         image = objects / "bench"
@@ -79,7 +90,10 @@ def main():
             result = run([str(image), *test.split(), f"+period_ns={period}"], log, args.timeout, cwd=ROOT)
             lines = result.stdout.splitlines()
             masking = [line for line in lines if line.startswith("MASKING")]
+            silent = [checker for checker in required
+                      if not any(line.startswith("MASKING ") and f".{checker} " in line for line in masking)]
             passed = (result.returncode == 0 and lines and any(line == "BENCH PASS" for line in lines)
+                      and masking and not silent
                       and not any(line.startswith("MASKING FAIL") for line in masking))
             print(f"{'PASS' if passed else 'FAIL'}  {name}")
             shown = [line for line in masking if line.startswith("MASKING FAIL")][:12]
@@ -88,7 +102,8 @@ def main():
                 print(f"      {line}")
             if not masking:
                 print("      no masking check reported")
-                passed = False
+            for checker in silent:
+                print(f"      no report from {checker}")
             if not passed:
                 failed.append(name)
         if failed:

@@ -54,10 +54,16 @@ def rtl_files(design, work, patches):
     for name in files:
         (source / name).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(ROOT / name, source / name)
+
+    # Patches name files from the folder that holds rtl/, which the design
+    # files of a patched copy place under build/
+    if "rtl" not in files[0].parts:
+        raise CheckError(f"RTL file {files[0]} is not under an rtl/ folder")
+    base = source / Path(*files[0].parts[:files[0].parts.index("rtl")])
     for patch in patches:
         if not patch.is_file():
             raise CheckError(f"patch {patch} not found")
-        result = run(["patch", "-p1", "--batch", "--forward", "-d", str(source), "-i", str(patch.resolve())],
+        result = run(["patch", "-p1", "--batch", "--forward", "-d", str(base), "-i", str(patch.resolve())],
                      work / "patch.log", 60)
         if result.returncode != 0:
             raise CheckError(f"patch {patch} does not apply, see {work / 'patch.log'}")
