@@ -36,8 +36,53 @@ set route_args [list -output_drc $eco_results/6_1_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+} else {
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+}
 detailed_route {*}$route_args
+
+# A large ECO left 72 violations that no later pass of the router cleared,
+# among wires of the held clock nets that it may not rip up. The nets that
+# the router's report names are taken up, held clock nets too, and routed
+# again.
+proc violation_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set taken 0
+  foreach name [violation_nets $eco_results/6_1_eco_drc.rpt] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set held_clock_nets [lsearch -all -inline -not -exact $held_clock_nets $net]
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+  if {$taken == 0} {
+    break
+  }
+  puts "ECO: $taken nets in routing violations taken up and routed again, round $round"
+  detailed_route {*}$route_args
+}
 
 # Rerouted nets can break the antenna rule again.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
@@ -45,6 +90,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas
+
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }

@@ -13,6 +13,9 @@ CHAN_BUILD  := $(abspath build/$(CHAN_LEVEL))
 CHAN_CONFIG := $(abspath flow/$(CHAN_LEVEL)/config.mk)
 CHAN_BUDGET := constraints/$(CHAN_LEVEL)_budget.tcl
 CHAN_CORES  ?= 6
+# The grade's partition ECO routes over 700 nets again, so it takes more
+# threads than the stages before it.
+CHAN_ECO_CORES ?= $(if $(GRADE),12,$(CHAN_CORES))
 
 # The flow in a work folder of its own: $(1)
 chan_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -22,7 +25,7 @@ chan_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   LOG_DIR=$(1)/logs \
   REPORTS_DIR=$(1)/reports \
   OBJECTS_DIR=$(CHAN_BUILD)/objects \
-  NUM_CORES=$(CHAN_CORES)
+  NUM_CORES=$(or $(2),$(CHAN_CORES))
 CHAN_ORFS = $(call chan_orfs,$(CHAN_BUILD))
 
 .PHONY: chan-synth chan-floorplan chan-place chan-place-check chan-check chan-timing chan-early chan-ci chan-clean
@@ -116,7 +119,7 @@ endef
 CHAN_ECO_INTO ?= $(CHAN_BUILD)
 
 chan-eco: chan-leaves
-	$(call run_eco,$(CHAN_LEAVES_ORFS),$(CHAN_ECO_ORFS),$(CHAN_LEAVES),$(CHAN_ECO),eco/hist_chan_eco.tcl,$(CHAN_ECO_INTO))
+	$(call run_eco,$(call chan_orfs,$(CHAN_LEAVES),$(CHAN_ECO_CORES)),$(CHAN_ECO_ORFS),$(CHAN_LEAVES),$(CHAN_ECO),eco/hist_chan_eco.tcl,$(CHAN_ECO_INTO))
 	$(MAKE) --no-print-directory chan-budget CHAN_BUDGET_STAGE=6_final
 
 # Clock latency from the partition clock pin, for the top's tree and
