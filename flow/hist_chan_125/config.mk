@@ -33,3 +33,10 @@ export CHAN_ECO_HOLD_MARGIN = 0.10
 # them to the 16th. It stops after 20 passes, and the nets that the
 # router's report names are then taken up and routed again.
 export ECO_ROUTE_END_ITERATION = 20
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# Bank cells that placement repair left outside their channel are moved
+# back into it before legalization (flow/hist_chan/region_release.tcl).
+export CHAN_BANK_STRAYS = 1
