@@ -70,10 +70,14 @@ verify:
 test: ci
 
 # The grade's checks run beside the release's, each make with its own
-# build folders, after the patched sources that both read
+# build folders and its share of the cores, after the patched sources that
+# both read
+CI_RELEASE_CORES ?= 8
+CI_GRADE_CORES   ?= 7
+
 ci: grade-src
-	$(MAKE) --no-print-directory grade-ci > build/grade-ci.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory ci-release; base=$$?; \
+	$(MAKE) --no-print-directory grade-ci CORES=$(CI_GRADE_CORES) > build/grade-ci.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-release CORES=$(CI_RELEASE_CORES); base=$$?; \
 	wait $$grade; grade=$$?; \
 	cat build/grade-ci.log; \
 	echo "make ci-release: exit $$base, make grade-ci: exit $$grade"; \

@@ -75,7 +75,10 @@ def main():
                    "--build-jobs", str(args.jobs)]
         command += [str(path) for path in models + [CLOCK_GATE] + files + [CHECKS] + own_checks]
         command += [str(ROOT / name) for name in bench["files"]]
-        result = run(command, args.work / "build.log", 900, cwd=ROOT)
+        # Beside the rest of continuous integration on a loaded machine, the
+        # build of the whole top ran past 15 minutes; one that has not ended
+        # after half an hour fails.
+        result = run(command, args.work / "build.log", 1800, cwd=ROOT)
         image = objects / "bench"
         if result.returncode != 0 or not image.is_file():
             print(result.stdout[-3000:])
