@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 set eco_results $::env(ECO_RESULTS)
 
 # Parasitics extracted from the same database in a session of its own
-read_spef $eco_results/6_1_eco_before.spef
+source [file join [file dirname [info script]] eco_spef.tcl]
+read_eco_spef $eco_results/6_1_eco_before.spef
 
 source [file join [file dirname [info script]] eco_report.tcl]
 report_state before

@@ -10,7 +10,12 @@ if {![grt::have_routes]} {
   error "ECO: the database holds no global routes"
 }
 read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# A level's own RC corners where it names them (flow/common/rc_corners.tcl)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] eco_report.tcl]
@@ -148,5 +153,6 @@ orfs_write_db $eco_results/6_1_fill.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_results/6_1_eco_after.spef
-read_spef $eco_results/6_1_eco_after.spef
+source [file join [file dirname [info script]] eco_spef.tcl]
+read_eco_spef $eco_results/6_1_eco_after.spef
 report_state after

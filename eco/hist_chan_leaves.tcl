@@ -27,7 +27,8 @@ unset_timing_derate
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set eco_results $::env(ECO_RESULTS)
-read_spef $eco_results/6_1_eco_before.spef
+source [file join [file dirname [info script]] eco_spef.tcl]
+read_eco_spef $eco_results/6_1_eco_before.spef
 
 source [file join [file dirname [info script]] ../flow/hist_chan/clock_sinks.tcl]
 

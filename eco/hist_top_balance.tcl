@@ -13,7 +13,8 @@ set rounds $::env(BALANCE_ROUNDS)
 
 # Parasitics extracted from the same database in a session of its own. The
 # budget's latencies carry no derates, so neither do these arrivals.
-read_spef $eco_results/6_1_eco_before.spef
+source [file join [file dirname [info script]] eco_spef.tcl]
+read_eco_spef $eco_results/6_1_eco_before.spef
 unset_timing_derate
 
 source [file join [file dirname [info script]] ../flow/hist_top/clock_arrival.tcl]

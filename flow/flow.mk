@@ -151,14 +151,24 @@ CHAN_VIEWS := $(CHAN_BUILD)/views
 define write_views
 	mkdir -p $(4)
 	cp $(2)/results/6_final.odb $(2)/results/6_views.odb
-	cp $(2)/results/6_final.spef $(2)/results/6_views.spef
 	grep -v '^set_driving_cell' $(2)/results/6_final.sdc > $(2)/results/6_views.sdc
 	for corner in slow typ fast; do \
+	  scale=$$(printf '%s\n' $(CHAN_VIEWS_RC_SCALE) | sed -n "s/^$$corner=//p"); \
+	  if [ -n "$$scale" ]; then \
+	    sed '1,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT '"$$scale"' PF/' $(2)/results/6_final.spef > $(2)/results/6_views.spef; \
+	  else \
+	    cp $(2)/results/6_final.spef $(2)/results/6_views.spef; \
+	  fi; \
 	  $(1) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
 	  cp $(2)/results/$(3)_$$corner.lib $(4)/$(3)_$$corner.lib; \
 	done
 	cp $(2)/results/$(3).lef $(4)/$(3).lef
 endef
+
+# The grade's views read the routed parasitics with sign-off's capacitance
+# factor of each corner (eco/eco_spef.tcl); release 1.2's read them as
+# extracted.
+CHAN_VIEWS_RC_SCALE ?= $(if $(GRADE),slow=1.12 fast=0.88)
 
 chan-views:
 	$(call write_views,$(CHAN_ORFS),$(CHAN_BUILD),hist_chan,$(CHAN_VIEWS))

@@ -194,3 +194,59 @@ were the reset's recovery into the odd bank's registers, whose buffers
 cross the odd bank's inner SRAM from the readout band, and the read-modify-
 write loop of the even bank, where cells that repair resized were moved up
 to 190 um by the legalization that follows it.
+
+5. Parasitic corners of the partition's ECO
+===========================================
+
+With the bank cells in their channels, the partition routed with no
+violation. Its routed timing before the ECO, and after the ECO as it
+then stood, are given in the following table, in the ECO's own session
+and in the sign-off command's ``slack`` check on the same database.
+
+=================================  ==============  ==============
+Routed partition, slow corner      ECO's session   Sign-off
+=================================  ==============  ==============
+Before the ECO, setup WNS          -0.212 ns       -0.687 ns
+Before the ECO, recovery WNS       n/a             -0.303 ns
+Before the ECO, hold WNS (fast)    -0.002 ns       +0.002 ns
+After the ECO, setup WNS           -0.690 ns       -1.121 ns
+After the ECO, setup TNS           n/a             -31.95 ns
+After the ECO, hold WNS (fast)     +0.075 ns       +0.070 ns
+=================================  ==============  ==============
+
+The worst path, from the even bank's ``m_half`` register to
+``write1_data[6]``, was timed in both sessions with both SDC files: the
+SDC made no difference, and the SPEF made all of it (0.475 ns). The SPEF
+files of sign-off and of the ECO's extraction hold the same values, but
+sign-off's carries ``*C_UNIT 1.12 PF`` at the slow corner and ``0.88 PF``
+at the fast one: it extracts the slow corner with maximum RC and the fast
+one with minimum RC. The ECO read one nominal SPEF for both corners, so it
+repaired the slow corner against 12% less wire capacitance than sign-off
+counts, and, on the 438 nets that it then routed again, made the worst path
+0.43 ns worse in sign-off while reading it as met.
+
+The grade's ECO, its late-leaf pass and the top's clock balance now read
+their extraction at each corner with sign-off's factor (``ECO_RC_SCALE``,
+``eco/eco_spef.tcl``), and the partition's timing views are written from
+the routed SPEF with the same factor at each corner
+(``CHAN_VIEWS_RC_SCALE``). Release 1.2 sets neither.
+
+The rest of the worst path shows what the ECO has to mend:
+
+.. code-block:: text
+
+   u_bank_even/m_half$_DFF_PN0_/Q    sdfrbpq_1        0.430   1.738
+   u_bank_even/hold6693/X            dlygate4sd3_1    0.685   2.423
+   u_bank_even/place5565/X           buf_1            0.297   2.721
+   u_bank_even/place5564/X           buf_1            0.406   3.127
+   u_bank_even/place5562/X           buf_1            0.646   3.773
+   ...
+   u_bank_even/_1635_/Y              nand4_1          0.747   7.522
+   ...
+   u_bank_even/write1_data[6]$_DFF_PN0_/D                     9.797
+                                                    slack   -1.121
+
+The hold repair at global route put a 0.69 ns delay cell on the register's
+output, ahead of the three single-strength placement buffers that fan it
+out to the read-modify-write logic, as the flow had done on ``pt_ready`` in
+release 1.1.

@@ -40,3 +40,21 @@ export ECO_ROUTE_END_ITERATION = 20
 # Bank cells that placement repair left outside their channel are moved
 # back into it before legalization (flow/hist_chan/region_release.tcl).
 export CHAN_BANK_STRAYS = 1
+
+
+# ---------------------------------------------------------------------------
+# Parasitic corners of the ECO
+# ---------------------------------------------------------------------------
+# The ECO reads its extraction at the slow corner with 1.12 times the
+# capacitance and at the fast one with 0.88 times, as sign-off does
+# (eco/eco_spef.tcl). With one nominal SPEF for both, the ECO read the
+# routed partition's worst path 0.47 ns short of sign-off (-0.21 against
+# -0.69 ns), and its repair left it at -1.12 ns in sign-off
+# (runs/grade125_closure.rst, section 5).
+export ECO_RC_SCALE = slow 1.12 fast 0.88
+
+# The flow's estimates take sign-off's RC corners too: the platform's wire
+# RC, with the capacitance at 1.12 times at the slow corner and 0.88 times
+# at the fast one (flow/common/rc_corners.tcl).
+export LAYER_PARASITICS_FILE = $(GRADE_ROOT)/flow/common/rc_corners.tcl
+export RC_CORNER_SCALE       = slow 1.12 fast 0.88
