@@ -250,3 +250,37 @@ The hold repair at global route put a 0.69 ns delay cell on the register's
 output, ahead of the three single-strength placement buffers that fan it
 out to the read-modify-write logic, as the flow had done on ``pt_ready`` in
 release 1.1.
+
+6. Partition with sign-off's RC corners
+=======================================
+
+The partition was then built again from its floorplan with the RC corners
+of section 5 in the flow's estimates as well (``LAYER_PARASITICS_FILE``,
+``flow/common/rc_corners.tcl``), so that the repairs after the tree and at
+global route, and the hold repair that had put the delay cell on
+``m_half``, see the slow corner's wires as sign-off does. Its figures at
+each stage are given in the following table against the build of section
+5, in which the flow's estimates were nominal.
+
+=======================================  ================  ================
+Stage, slow corner                       Section 5         RC corners
+=======================================  ================  ================
+Placed, ideal clocks, WNS                -0.878 ns         -0.969 ns
+After the tree and repair, WNS           +0.170 ns         -0.034 ns
+Global route, after repair, WNS          -0.086 ns         -0.133 ns
+Global route, after repair, TNS          -0.09 ns          -0.28 ns
+Largest move of the last legalization    192 um            11 um
+Routed, before the ECO, sign-off setup   -0.687 ns         +0.102 ns
+Routed, before the ECO, sign-off hold    +0.002 ns         -0.021 ns
+After the ECO, the ECO's own setup       -1.124 ns         +0.121 ns
+After the ECO, the ECO's own hold        +0.072 ns         +0.075 ns
+=======================================  ================  ================
+
+Each stage's figure in the right column is read with 12% more wire
+capacitance at the slow corner, so the placed and global-route figures
+read worse while the routed ones are better: the repairs now spend their
+margin where sign-off finds the paths. The ECO had only two hold misses at
+SRAM data inputs and the paths within 0.1 ns to mend, and its 417 rerouted
+nets routed with no violation after one round of the fix-up of section 3.
+The placed misses are again the filter products of section 1, closed by
+sizing after the tree.

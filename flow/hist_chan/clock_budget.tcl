@@ -11,7 +11,9 @@ load_design $stage.odb $stage.sdc
 # before that.
 set extracted [file exists $::env(RESULTS_DIR)/$stage.spef]
 if {$extracted} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  # At sign-off's RC corners where the level sets them (eco/eco_spef.tcl)
+  source [file join [file dirname [info script]] ../../eco/eco_spef.tcl]
+  read_eco_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
 }

@@ -55,6 +55,7 @@ export ECO_RC_SCALE = slow 1.12 fast 0.88
 
 # The flow's estimates take sign-off's RC corners too: the platform's wire
 # RC, with the capacitance at 1.12 times at the slow corner and 0.88 times
-# at the fast one (flow/common/rc_corners.tcl).
+# at the fast one, and the nominal values at the typical one, which the
+# views are also written at (flow/common/rc_corners.tcl).
 export LAYER_PARASITICS_FILE = $(GRADE_ROOT)/flow/common/rc_corners.tcl
-export RC_CORNER_SCALE       = slow 1.12 fast 0.88
+export RC_CORNER_SCALE       = slow 1.12 typ 1.00 fast 0.88

@@ -49,4 +49,4 @@ export ECO_RC_SCALE = slow 1.12 fast 0.88
 # The flow's estimates take sign-off's RC corners, as the partition's do
 # (flow/common/rc_corners.tcl).
 export LAYER_PARASITICS_FILE = $(GRADE_ROOT)/flow/common/rc_corners.tcl
-export RC_CORNER_SCALE       = slow 1.12 fast 0.88
+export RC_CORNER_SCALE       = slow 1.12 typ 1.00 fast 0.88
