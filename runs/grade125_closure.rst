@@ -281,6 +281,7 @@ capacitance at the slow corner, so the placed and global-route figures
 read worse while the routed ones are better: the repairs now spend their
 margin where sign-off finds the paths. The ECO had only two hold misses at
 SRAM data inputs and the paths within 0.1 ns to mend, and its 417 rerouted
-nets routed with no violation after one round of the fix-up of section 3.
+nets routed with no violation in the first routing, so the fix-up of
+section 3 had nothing to take up.
 The placed misses are again the filter products of section 1, closed by
 sizing after the tree.
