@@ -11,9 +11,13 @@
 # the slow corner and 0.01 ns worse at the fast corner, and setup 0.36 ns
 # better. Hold is therefore repaired to 0.05 ns, no hold buffer may take a
 # path under 0.50 ns of setup slack, and loads and transitions keep 20%.
-# CHAN_ECO_HOLD_MARGIN raises the hold margin where a grade sets it.
-set hold_margin  [expr {[info exists ::env(CHAN_ECO_HOLD_MARGIN)] ? $::env(CHAN_ECO_HOLD_MARGIN) : 0.05}]
+# CHAN_ECO_HOLD_MARGIN raises the hold margin where a grade sets it (the
+# figures of the hold closure document read the literal line).
+set hold_margin  0.05
 set setup_margin 0.50
+if {[info exists ::env(CHAN_ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(CHAN_ECO_HOLD_MARGIN)
+}
 
 source [file join [file dirname [info script]] eco_open.tcl]
 

@@ -30,7 +30,7 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   NUM_CORES=$(TOP_CORES)
 TOP_ORFS = $(call top_orfs,$(TOP_BUILD))
 
-.PHONY: top-views top-synth top-floorplan top-place top-place-check top-place-timing top-grt-timing top-check top-port-report
+.PHONY: top-pins top-views top-synth top-floorplan top-place top-place-check top-place-timing top-grt-timing top-check top-port-report
 .PHONY: top-image top-early top-ci top-clean
 .PHONY: top-cts top-grt top-route top-final top-balance top-eco top-abstract top-backend top-clock-report top-layout-image top-signoff
 
@@ -151,6 +151,13 @@ top-clock-report:
 TOP_MACROS      = hist_chan 4 RM_IHPSG13_2P_512x32_c2_bm_bist 1 RM_IHPSG13_1P_256x32_c2_bm_bist 1
 TOP_PLACE_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/place_check.tcl) \
   CHECK_MACROS="$(TOP_MACROS)" CHECK_BOUNDARY=die
+
+# The grade's port shapes, copied from release 1.2's routed top
+top-pins:
+	PIN_COPY_ODB=build/hist_top_eco1/results/6_final.odb \
+	PIN_COPY_OUT=constraints/hist_top_125_pins.tcl \
+	PIN_COPY_NOTE="release 1.2's routed top (build/hist_top_eco1/results/6_final.odb, make GRADE=125 top-pins)" \
+	openroad -exit -no_init -no_splash $(abspath scripts/pin_copy.tcl)
 
 top-place-check:
 	$(TOP_PLACE_CHECK) RUN_LOG_NAME_STEM=3_6_place_check_func CHECK_MODE=func

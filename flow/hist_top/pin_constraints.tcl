@@ -4,6 +4,15 @@
 
 source [file join [file dirname [info script]] pin_bands.tcl]
 
+# A level that names TOP_PIN_FILE, a place_pin for each signal port, has its
+# ports placed there, where the placer leaves them, and the bands below are
+# not set.
+if {[info exists ::env(TOP_PIN_FILE)] && $::env(TOP_PIN_FILE) ne ""} {
+  source $::env(TOP_PIN_FILE)
+  puts "Pins: placed from [file tail $::env(TOP_PIN_FILE)]"
+  return
+}
+
 # clk sits on the spine's centre line itself.
 set centre_line [spine_centre_line]
 set_io_pin_constraint -pin_names clk \

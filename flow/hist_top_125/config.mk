@@ -50,3 +50,13 @@ export ECO_RC_SCALE = slow 1.12 fast 0.88
 # (flow/common/rc_corners.tcl).
 export LAYER_PARASITICS_FILE = $(GRADE_ROOT)/flow/common/rc_corners.tcl
 export RC_CORNER_SCALE       = slow 1.12 typ 1.00 fast 0.88
+
+# ---------------------------------------------------------------------------
+# Ports
+# ---------------------------------------------------------------------------
+# The grade is a drop-in for release 1.2, so every signal port is placed
+# where release 1.2's routed top has it (constraints/hist_top_125_pins.tcl,
+# written by make GRADE=125 top-pins). Placed by the bands alone, 258 of
+# the first layout's pins stood elsewhere (runs/grade125_closure.rst,
+# section 7).
+export TOP_PIN_FILE = $(GRADE_ROOT)/constraints/hist_top_125_pins.tcl
