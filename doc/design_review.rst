@@ -468,3 +468,136 @@ findings are listed in the following table (``runs/eco1.rst``).
      - ``runs/eco1.rst`` records them; ``make signoff`` from a clean clone
        rebuilds the ECO from the committed scripts.
      - ``runs/release_1.2.rst``, section on the clean clone.
+
+6. 125 MHz grade findings
+=========================
+
+The plan of the 125 MHz grade (specification, section 15) was read before
+the grade's flow and RTL work by a reviewer with no part in it, who retimed
+release 1.2's sign-off databases at 8.00 ns and worked these cases through
+the budgets: the ``m_axis_tready`` path, the partition's ``pt_ready`` path
+and port budget, the paths between ``clk`` and ``clk_axi``, hold at the
+SRAMs and across the partition boundary, the read-modify-write loop of the
+banks, the SRAM read paths, power and IR drop, and the encoder interval.
+The grade's one RTL change (section 15.4) was then read by a second
+reviewer with no part in it, who simulated it against release 1.2's merger
+in Icarus and Verilator and synthesized both. The findings are listed in
+the following table (*125 MHz grade closure*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G-1
+     - high
+     - ``m_axis_tready`` missed 8.00 ns by 0.31 ns on release 1.2's
+       layout: 79 endpoints in the merger, 3.18 ns from the port to the
+       register against 2.87 ns once setup and the clock derate are taken.
+       Moving the merger to the east edge gains at most the 0.34 ns of one
+       crossing, and sizing about 0.3 ns.
+     - A placement trial at 8.00 ns came first. It missed by 1.13 ns
+       placed and by 0.69 ns after the tree and repair, so the merger's
+       decisions are formed for a ready and a stalled stream and the port
+       selects last (section 15.4), and the top repairs to a 0.30 ns
+       margin.
+     - Sign-off ``slack`` of ``hist_top_125``; ``make flat-timing``;
+       ``make grade-equiv``; the bench's close latency.
+   * - G-2
+     - medium
+     - The top's side of the record outputs took 4.45 to 4.55 ns from the
+       west partitions, against the 3.5 ns of the partition's budget, so
+       the two sides added to 9.05 ns.
+     - The outputs get 4.8 ns outside and the partition 2.94 ns, which is
+       three times what its side takes (section 15.2).
+     - Partition sign-off ``timing`` port budgets; ``make flat-timing``.
+   * - G-3
+     - medium
+     - No sign-off check needed the 0.74 ns hold cell at ``pt_ready``: the
+       path keeps +0.34 ns of hold without it. The flow's repair after the
+       tree put it there, with a 0.12 ns margin on placement estimates.
+     - At 8.00 ns the flow's setup repair runs first and hold repair may
+       not spend the path's setup slack, so no delay cell is put at the
+       pin. The fan-out is rebuilt by the repair.
+     - Partition sign-off ``slack`` at both corners (+0.121 ns setup,
+       +0.075 ns hold). In the grade's routed partition ``pt_ready`` drives
+       only its two antenna diodes and ``input1143``, an ``sg13g2_buf_1``
+       (read from ``build/hist_chan_125/results/6_final.odb``).
+   * - G-4
+     - medium
+     - The read table of section 15.3 gave 0.36 ns for the bank SRAMs
+       where release 1.2's report gives 0.11 ns: the table left out the
+       ECO's output buffer (0.21 ns) and took 1 ns of unshared clock path
+       for 1.25 ns.
+     - The table is taken from the report, with the buffer as a row, and
+       names the 0.24 ns window of the SRAM clock.
+     - Partition sign-off ``slack`` on ``read_word*`` and ``A_DIN*``.
+   * - G-5
+     - low
+     - A filter product path missed 8.00 ns by 0.07 ns on release 1.2's
+       layout, with three ``sg13g2_buf_1`` in series on the coefficient
+       fan-out.
+     - Listed in section 15.3. Synthesis and repair at 8.00 ns.
+     - Partition sign-off ``slack``.
+   * - G-6
+     - low
+     - The 32-bit drop counter missed by 0.12 ns (22 levels of ripple
+       increment).
+     - Listed in section 15.3. Synthesis at 8.00 ns.
+     - Top sign-off ``slack``.
+   * - G-7
+     - low
+     - The partition's hold slack of +0.031 ns is at a bank SRAM address
+       input, from the ECO's hold margin of 0.05 ns; section 15.3 named no
+       cause.
+     - The grade's ECO repairs hold to 0.10 ns (``CHAN_ECO_HOLD_MARGIN``).
+       Those inputs have over 2 ns of setup slack.
+     - Partition sign-off hold at the fast corner: +0.075 ns.
+   * - G-8
+     - low
+     - The power workload names the run ``test=$power_test`` without a
+       period, and the bench's default period is 8.7 ns.
+     - None needed: sign-off runs the workload at the SDC's period
+       (``signoff help layout``, power), as it adds ``+period_ns`` to every
+       bench run.
+     - Sign-off ``power`` of both grade levels, whose workload is read
+       at 8.00 ns.
+   * - R-1
+     - high
+     - Synthesized alone with ideal clocks, the changed merger gained only
+       0.22 ns on its worst ``m_axis_tready`` path and nothing on
+       ``out_data``, where the select still fans out to about 400
+       register inputs.
+     - Judged on the grade's placed top: the worst placed slack went from
+       -1.13 to +0.05 ns before repair, and after the tree from -0.69 to
+       -0.32 ns, with ideal clocks and single-corner timing respectively.
+       The rest is closed by repair at a 0.30 ns margin.
+     - Sign-off ``slack`` of ``hist_top_125``.
+   * - R-2
+     - medium
+     - ECO 1's ``STATUS`` bit 6 path from ``m_axis_tready`` into
+       ``s_axil_rdata[6]`` gets about 20 more loads on the port net.
+     - Timed in single-corner sessions after the tree: +0.25 ns with the
+       derates. The flow's two-corner session reads it about 0.5 ns
+       short, because the generated ``clk_axi`` mixes the corners.
+     - Sign-off ``slack`` in mode ``func`` on ``clk_axi``.
+   * - R-3
+     - low
+     - ``late_select`` stays a module only while
+       ``SYNTH_MINIMUM_KEEP_SIZE`` is 0; with a keep size of 20 it was
+       flattened and the gain was lost.
+     - The module carries ``keep_hierarchy``.
+     - The grade's synthesized netlist keeps ``u_ready_select`` (module
+       ``late_select$hist_top.u_merger.u_ready_select`` in
+       ``build/hist_top_125/results/1_2_yosys.v``).
+   * - R-4
+     - low
+     - The select's function renamed the signals it reads, and the new
+       section stood far below the queue logic that uses its results.
+     - The arguments carry the signals' names, and the queue section
+       points to the select.
+     - Review only.

@@ -1127,3 +1127,200 @@ cover the rest, as given in the following table.
 
 The results of these scripts and of the sign-off runs stand in the run
 records, and each miss stands in the list of open items with its figure.
+
+15. The 125 MHz grade
+=====================
+
+15.1 What changes
+-----------------
+
+The 125 MHz grade is release 1.2 closed at an 8.00 ns core clock at the slow
+corner. It has release 1.2's function, ``STATUS`` bit 6 of ECO 1 included,
+and its outlines, ports and pin positions, so that it drops into the same
+floorplan. Its levels are ``hist_chan_125`` and ``hist_top_125``, with the
+module, clock, mode and port names of release 1.2. It is synthesized from
+the release 1.2 sources (the frozen RTL with ECO 1's patch), and any change
+of its own is a further patch on that copy. The changes are given in the
+following table.
+
+=============================================  ============  ============
+Quantity                                       115 MHz       125 MHz
+=============================================  ============  ============
+``clk`` period                                 8.70 ns       8.00 ns
+``clk_axi`` period                             17.40 ns      16.00 ns
+Encoder interval at 1 MS/s                     115 cycles    125 cycles
+Column drain, 512 cycles                       4.45 us       4.10 us
+Close latency bound, 550 cycles                4.79 us       4.40 us
+Standard-cell power at full load (estimate)    97.1 mW       105.6 mW
+=============================================  ============  ============
+
+Every bound stated in cycles (the close latency of section 8, the
+throughput of at least 4.0 photons per cycle, ``READY_LAG``) stays as it is,
+and so takes 8% less time. The drain of a column still ends inside the 5 us
+dwell of a column. The tracker measures the encoder interval and holds up to
+4,095 cycles, so the longer interval needs no change. Scan shift stays at
+25 MHz (40 ns).
+
+The power estimate scales the standard-cell power at full load of release
+1.2 (7.77 of 97.07 mW in idle, ``make idle-power``) by the clock ratio 8.70 /
+8.00, since leakage is below 0.01 mW. Idle power scales by the same ratio,
+so its share of full load stays near 8%. Static IR drop rises in
+proportion: from 0.13% in the partition and 0.10% at the top (release 1.1
+sign-off) to about 0.14% and 0.11%, against shares of 2.0% and 1.0%.
+
+What does not change: the uncertainties (0.26 ns setup, 0.05 ns hold), the
+port delays in ns at the top, the clock targets of section 12.2 (insertion
+5.1 ns, skew 0.7 ns), the hold-buffer and idle power targets, the IR drop
+shares, the cell ceilings and the outlines.
+
+15.2 Partition port budget
+--------------------------
+
+The top drives the partition inputs from its fan-out registers in the
+spine. In release 1.2 that side took at most 2.5 ns (``rst_n``), and 1.0 to
+1.1 ns for ``pt_ready``, so an input keeps 3.5 ns outside the partition and
+the partition has 8.00 - 0.26 - 3.50 = 4.24 ns from pin to register. Of this,
+the register's setup (about 0.39 ns) and the derate of the clock against the
+mean arrival (about 0.14 ns) leave 3.72 ns for the data path.
+
+The record and status outputs are different. They run up to 900 um across
+the spine into the merger, and from the west partitions that side took 4.45
+to 4.55 ns in release 1.2, against 3.5 ns in the budget. The partition's own
+side of those paths took 0.81 to 1.04 ns. The outputs therefore get 4.8 ns
+outside, which leaves the partition 8.00 - 0.26 - 4.80 = 2.94 ns from
+register to pin. Both budgets count from the mean flop arrival, as in
+section 12.3, and are written with the partition's clock latency into the
+grade's budget file (``constraints/hist_chan_125_budget.tcl``). The minimum
+delays stay at 0.10 ns for inputs and 0 for outputs.
+
+The worst port path of release 1.1 ran from ``pt_ready`` to the point
+output's record registers in 4.03 ns. Of this, 0.74 ns was a hold delay cell
+at the pin and 2.21 ns five ``sg13g2_buf_1`` placement buffers in series that
+fan the ready out to 36 loads. No sign-off hold check needed the delay cell:
+without it the path keeps +0.34 ns of hold at the fast corner. The flow's
+hold repair after the clock tree put it there, with a margin of 0.12 ns on
+placement estimates, where the record registers' leaves arrived about
+0.2 ns after the register that the port budgets refer to.
+
+The partition's clock latency budget stays at 2.4 ns at the slow corner with
+a spread of 0.30 ns at each corner. The spread is set by the 0.30 ns that
+sign-off allows port registers around their mean, which does not scale with
+the period, and the insertion by the top's 5.1 ns, which is unchanged.
+
+15.3 Timing at 8.00 ns
+----------------------
+
+The figures of this section were taken from the release layouts timed again
+at 8.00 ns, at the slow corner with the sign-off derates, before the grade
+was built. The read path of the bank SRAMs is given in the following table.
+It differs from section 9.3 by the buffer that the partition's ECO puts at
+each long SRAM output, and by a longer clock path that the SRAM and its read
+register do not share.
+
+======================================  ==========
+Term                                    2P 512x32
+======================================  ==========
+Clock period                            8.00 ns
+Setup uncertainty                       -0.26 ns
+Access time, derated                    -6.94 ns
+Output buffer and wire                  -0.21 ns
+Register setup                          -0.34 ns
+Derate of 1.25 ns unshared clock path   -0.15 ns
+Slack                                   0.11 ns
+======================================  ==========
+
+The point FIFO's read path had 0.25 ns and the calibration table's 1.69 ns.
+The bank SRAM clock pins therefore have a window of about 0.24 ns: the read
+path wants them earlier, and the write of the read-modify-write loop into
+``A_DIN`` (0.13 ns at 8.00 ns) wants them later. The loop itself, from the
+write register through the compare, the forward mux and the saturating add
+back to the write register, had 0.51 ns.
+
+Three more paths missed 8.00 ns in release 1.2's layouts, as listed in the
+following table.
+
+=================================================  =========  ==============================
+Path                                               Slack      Closed by
+=================================================  =========  ==============================
+``m_axis_tready`` to the merger's queue and        -0.31 ns   the change of section 15.4
+output registers
+Filter coefficient to a product register           -0.07 ns   synthesis and repair at 8.00 ns
+``column_dropped`` to the 32-bit drop counter      -0.12 ns   synthesis and repair at 8.00 ns
+=================================================  =========  ==============================
+
+At the slow corner, ``m_axis_tready`` arrives 4.30 ns after the mean clock
+arrival. Setup (0.36 ns) and the derate of the 2.7 ns clock insertion
+between the register that the budget refers to and the merger's registers
+(about 0.21 ns) leave 2.87 ns from the port to a register input, and the
+path took 3.18 ns. Paths from ``clk`` to ``clk_axi`` registers have one core
+cycle, 8.00 ns, as before, and the worst of them had 0.66 ns. Hold checks
+are made at the same edge in both directions, so they do not depend on the
+period.
+
+The partition's hold slack of +0.031 ns at the fast corner in release 1.1
+was at a bank SRAM address input. The partition's ECO repairs hold to
+0.05 ns in the flow's extraction, and sign-off read the SRAM input 0.02 ns
+worse. Those inputs have over 2 ns of setup slack, so the grade's ECO
+repairs hold to 0.10 ns.
+
+15.4 Change of the point merger
+-------------------------------
+
+Placement, sizing and buffering could not close the ``m_axis_tready`` path
+in the grade's own top at 8.00 ns. The placed top missed by 1.13 ns with
+ideal clocks. Repair on the placed database reached +0.03 ns with ideal
+clocks, which leaves nothing for the derate of the clock tree. After the
+clock tree and the flow's repair, 222 endpoints missed by up to 0.69 ns, all
+of them in the merger and fed by the port (*125 MHz grade closure*,
+section 2).
+
+The grade therefore changes the merger's logic and nothing else. Every
+decision that depends on the stream being free (a bypass to the output
+register, a queue pop, a FIFO write, a buffered or assembled record moving
+to the output register, and the counts that follow from them) is formed
+twice, once for a ready stream and once for a stalled one, and
+``m_axis_tready`` only selects between the two. The select is a module of
+its own (``late_select``), which hierarchical synthesis keeps, so the port
+enters the logic at its last gate. The registers, their names and every
+output in every cycle are those of release 1.2. The change is
+``eco/grade125/rtl.patch``, applied after ECO 1's patch.
+
+15.5 Verification of the grade
+------------------------------
+
+The grade runs the release 1.2 testbench, unchanged, at 8.00 ns. It gives
+4.0 photons per cycle and a close latency of 542 cycles, as release 1.2
+does. A yosys proof shows the changed merger equal to release 1.2's in
+every output and register (``make grade-equiv``). A second testbench of the
+grade, ``tests/grade/hist_tb_125.sv``, runs the same testbench with encoder
+samples every 125 cycles (``make grade-bench``). Sign-off, flat timing, the
+clock report, hold-buffer area, idle power, scan shift, the reset
+simulation, the floorplan check and the hand-off views apply to the
+grade's layouts as to release 1.2's; the release record of release 1.3
+gives which of them have been run and their results.
+
+15.6 Implementation of the grade
+--------------------------------
+
+The grade is built by the release flow with settings of its own
+(``flow/hist_chan_125/config.mk``, ``flow/hist_top_125/config.mk``); the
+release's results do not change with them. Three causes were found and
+fixed on the way to 8.00 ns (*125 MHz grade closure*, sections 4 to 6):
+
+- Buffers that placement repair adds to a bank belong to no placement
+  group, so the bank's exclusive region kept them out, and legalization
+  took them to the far side of the bank's inner SRAM. In the grade every
+  bank cell outside its channel is moved back into it before legalization
+  (``CHAN_BANK_STRAYS``).
+- Sign-off extracts the slow corner with 1.12 times and the fast corner
+  with 0.88 times the nominal wire capacitance, and the flow had used the
+  nominal values at both. The grade's estimates, its ECOs, its clock budget
+  and its partition views use sign-off's factors (``RC_CORNER_SCALE``,
+  ``ECO_RC_SCALE``, ``CHAN_VIEWS_RC_SCALE``).
+- The top repairs to a setup margin of 0.30 ns, the partition's ECO repairs
+  hold to 0.10 ns, and the partition's ECO runs on twelve threads and
+  routes again the nets that its first routing leaves in violation.
+
+The clock gate of ``clk_axi`` stands among its sinks and is held there,
+with every root gate of the top's clock step (``TOP_GATE_FAR_SINKS``,
+``TOP_GATES_FIRM``).

@@ -284,4 +284,70 @@ SRAM data inputs and the paths within 0.1 ns to mend, and its 417 rerouted
 nets routed with no violation in the first routing, so the fix-up of
 section 3 had nothing to take up.
 The placed misses are again the filter products of section 1, closed by
-sizing after the tree.
+sizing after the tree. ``runs/hist_chan_125_layout.png`` pictures this
+partition (``make GRADE=125 chan-image``).
+
+7. Top, first build
+===================
+
+The grade's top was built on the partition of section 6 (its views and
+budget), with the merger change of section 2, the RC corners of section 6
+and the top's margins. Its figures are given in the following table (slow
+corner; the placed and global-route figures from single-corner sessions
+with nominal RC, ``make GRADE=125 top-place-timing`` and
+``top-grt-timing``).
+
+====================================  ==============  ====================================
+Stage                                 WNS             Worst endpoint
+====================================  ==============  ====================================
+Placed, ideal clocks                  -0.12 ns        ``u_merger/m_axis_tdata[38]``
+After the tree and repair             -0.026 ns       flow's two-corner session
+Global route                          +0.21 ns        single-corner session
+Routed, after the clock balance       -0.556 ns       the ECO's two-corner session
+After the ECO                         -0.103 ns       the ECO's two-corner session
+Sign-off, ``slack``                   -0.105 ns       ``u_merger/m_axis_tdata[58]``, alone
+====================================  ==============  ====================================
+
+At placement the ``clk_axi`` paths into the read data registers had at
+least +1.93 ns, but for bit 6 (+0.12 ns), ECO 1's ``STATUS`` path from
+``m_axis_tready``. The read data registers stand at the east edge beside
+their ports (x = 2,526 to 2,588 um on a die 2,628 um wide) and the read
+decode near the die centre, as in release 1.2: the D nets are 707 to
+1,286 um long (mean 1,007 um), each driven by a placement buffer. With 16
+ns of ``clk_axi`` and that slack, they were kept as they are.
+
+Sign-off of this layout (``--record``, stopped once ``frozen`` had failed)
+passed every check that had ended but two. ``slack`` missed by 0.105 ns at
+one endpoint, from ``m_axis_tready`` through the select, four buffers and
+an ``sg13g2_o21ai_1`` that drove 50 fF with a 0.78 ns transition.
+``frozen`` failed on pins and pin order: 258 ports stood at other positions
+on the same edges than in release 1.2's top, and 265 changed their order,
+since the top's pin bands leave the positions inside each band to the pin
+placer, which follows the placement. The grade now places every signal
+port at release 1.2's shape (``constraints/hist_top_125_pins.tcl``, written
+by ``scripts/pin_copy.tcl`` from release 1.2's routed top), and the
+placement of the new build has all 288 equal to release 1.2's. The top was
+then built again. ``runs/hist_top_125_layout.png`` pictures the first
+build (``make GRADE=125 top-layout-image``).
+
+8. Top, second build
+====================
+
+The top was built again with release 1.2's port shapes (section 7). Its
+figures up to global route are given in the following table against the
+first build's (slow corner; placed and global-route figures from
+single-corner sessions with nominal RC, the tree's from the flow's
+two-corner session).
+
+===============================  ==============  ==============
+Stage                            First build     Second build
+===============================  ==============  ==============
+Placed, ideal clocks, WNS        -0.12 ns        -0.13 ns
+Placed, TNS                      -0.27 ns        -0.23 ns
+After the tree and repair, WNS   -0.026 ns       -0.245 ns
+Global route, WNS                +0.21 ns        +0.35 ns
+Signal ports equal to 1.2's      30 of 288       288 of 288
+===============================  ==============  ==============
+
+The second build had not been routed when this record was written, so its
+ECO and sign-off are open (``runs/release_1.3.rst``, section 6).

@@ -69,3 +69,17 @@ hist_top_eco1_route1,top,eco,,,,,,,ECO 1 first routing: antenna fault on u_regs/
 hist_top_eco1_route2,top,eco,,,,,,,ECO 1 with lifted guides on touched nets: antenna fault on the moved neighbour u_regs/net4222 (223); layout not written
 hist_top_eco1,top,signoff,0.394,0.00,0.078,0,0,273739,ECO 1 of 6bf6bc1 on the release 1.1 top: 7 spares rewired; frozen 0 cells added/removed/moved/resized; 26 nets rerouted; SIGNOFF PASS 31 checks; --release PASS 32 checks
 hist_release_r12,top,signoff,0.394,0.00,0.078,0,0,273739,make signoff on a clean clone of f50edbd: three DEFs and netlists equal byte for byte and GDS equal by strmcmp; three verdicts and sign-off figures equal; hand-off views equal; own checks pass; exit 2 after 108 min in the figures step (top power runs folder); fixed in fb9f2e7 where make figures passes with equal figures
+hist_chan_125_place_first,partition,place,-0.857,-3.08,,,,,125 MHz grade first build placed at 8.00 ns with nominal RC; five filter products behind a nand2_1 and an a21oi_1
+hist_chan_125_grt_first,partition,grt,-0.916,-10.15,0.123,,,,grade first build: 96 even-bank cells (placement repair buffers) legalized beyond the inner SRAM; A_DIN paths 2.4 ns worse than placed
+hist_chan_125_grt_strays,partition,grt,-0.086,-0.09,0.121,,,,bank cells moved into their channel before legalization (CHAN_BANK_STRAYS); reset recovery and RMW loop left
+hist_chan_125_route_strays,partition,route,-0.687,-1.81,0.002,0,0,,routed before the ECO with bank strays moved; sign-off slack check; the ECO's nominal extraction read -0.212
+hist_chan_125_eco_strays,partition,eco,-1.121,-31.95,0.070,0,0,,ECO on nominal parasitics made setup worse (69 endpoints); ECO with sign-off's RC factors read -1.124 after its routing
+hist_chan_125_place_rc,partition,place,-0.969,-4.83,,,,,flow estimates at sign-off's RC corners (slow C x1.12); filter products closed by sizing after the tree
+hist_chan_125_grt_rc,partition,grt,-0.133,-0.28,0.121,,,,RC corners in the flow; last legalization moved at most 11 um (192 um before)
+hist_chan_125_route_rc,partition,route,0.102,0.00,-0.021,0,0,,routed before the ECO; sign-off slack check; two hold misses at SRAM A_DIN
+hist_chan_125_signoff,partition,signoff,0.121,0.00,0.075,0,0,279722,ECO with RC corners; SIGNOFF PASS 29 checks in the --record run
+hist_top_125_place_first,top,place,-0.12,-0.27,-0.38,,,,grade top on the grade partition's views; merger's m_axis_tready paths; clk_axi read data bit 6 +0.12
+hist_top_125_grt_first,top,grt,0.21,0.00,0.38,,,,single-corner session with nominal RC
+hist_top_125_signoff_first,top,signoff,-0.105,-0.11,,,,,--record run stopped: slack one endpoint (m_axis_tready to m_axis_tdata[58]); frozen: 258 pins moved and 265 order changes against release 1.2
+hist_top_125_place_pins,top,place,-0.13,-0.23,-0.33,,,,second build with release 1.2's port shapes (constraints/hist_top_125_pins.tcl); 288 of 288 ports equal
+hist_top_125_grt_pins,top,grt,0.35,0.00,0.39,,,,second build; single-corner session with nominal RC; not routed in release 1.3

@@ -19,6 +19,26 @@ hist_chan,setup_slack_ns,0.392281
 hist_chan,synth_cells,16063
 hist_chan,timed_endpoints,9678
 hist_chan,wire_length_um,1.10636e+06
+hist_chan_125,bench_close_latency_cycles,542
+hist_chan_125,bench_early_end_close_latency_cycles,541
+hist_chan_125,bench_edge_close_latency_cycles,542
+hist_chan_125,bench_idle_end_ns,53256
+hist_chan_125,bench_idle_start_ns,5928
+hist_chan_125,bench_photons_per_cycle,4
+hist_chan_125,bench_sustained_end_ns,99536
+hist_chan_125,bench_sustained_start_ns,7056
+hist_chan_125,cell_area_um2,279722
+hist_chan_125,core_area_um2,1.09245e+06
+hist_chan_125,die_area_um2,1.12018e+06
+hist_chan_125,excepted_endpoints,0
+hist_chan_125,exceptions,2
+hist_chan_125,hold_slack_ns,0.074904
+hist_chan_125,period_ns,8
+hist_chan_125,power_mw,44.2121
+hist_chan_125,setup_slack_ns,0.120528
+hist_chan_125,synth_cells,16063
+hist_chan_125,timed_endpoints,9678
+hist_chan_125,wire_length_um,1.04352e+06
 hist_top,bench_close_latency_cycles,542
 hist_top,bench_early_end_close_latency_cycles,541
 hist_top,bench_edge_close_latency_cycles,542

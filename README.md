@@ -12,7 +12,10 @@ built in IHP SG13G2 for 115 MHz (8.70 ns) at the slow corner, with 18 SRAMs.
 
 ![Routed top level: four partitions around the spine](runs/hist_top_layout.png)
 
-This is release 1.2 (`runs/release_1.2.rst`): release 1.1 with ECO 1,
+This is release 1.3 (`runs/release_1.3.rst`): release 1.2, unchanged, and
+a 125 MHz speed grade of it (`hist_chan_125`, `hist_top_125`), a drop-in on
+the same outlines and pins, described in its own section below. Release
+1.2, which the rest of this section describes, is release 1.1 with ECO 1,
 a metal-only change on the routed top that adds `STATUS` bit 6
 (`STREAM_STALLED`, a record waits on the point stream that the receiver
 does not take; *Histogrammer: ports and registers*, section 3). The
@@ -41,7 +44,7 @@ last step, the generated figures, which read the top's power runs from the
 wrong folder; that is fixed in fb9f2e7, where the step passes with the same
 figures (`runs/release_1.2.rst`, section 5).
 
-## Targets and results
+## Targets and results, release 1.2
 
 The RTL is frozen at commit d218f08 (`runs/rtl_freeze.rst`), and ECO 1
 changes it only by `eco/eco1/rtl.patch`. Each figure below names the run
@@ -92,14 +95,78 @@ read from the hand-off views.
 | ECO 1 paths into read data bit 6 | slack at least 0 | setup +2.176 ns, hold +0.193 ns (worst of three paths) | `make eco1-report` |
 | Top Liberty clock paths against flat | within 0.02 ns | equal at all three corners (release 1.1: 1.303 ns short at the slow corner) | `make handoff` |
 
+## The 125 MHz grade (release 1.3)
+
+The grade is release 1.2's block closed at 8.00 ns (`clk`) and 16.00 ns
+(`clk_axi`) at the slow corner, with release 1.2's function, outlines, ports
+and pins (*Angle-binned point histogrammer: specification*, section 15).
+It is synthesized from release 1.2's sources (the frozen RTL with
+`eco/eco1/rtl.patch`) with one more patch, `eco/grade125/rtl.patch`, which
+forms the point merger's stream decisions for both values of
+`m_axis_tready` so that the port selects last. `make GRADE=125 ...` builds
+it into folders of its own (`build/hist_chan_125`, `build/hist_top_125`);
+without `GRADE`, every target builds release 1.2 as before. Its closure is
+recorded in `runs/grade125_closure.rst`: three causes were found and fixed
+at placement and routing (bank repair buffers legalized beyond the bank's
+SRAMs; the flow's nominal wire capacitance against sign-off's RC corners;
+the ECO's parasitics), besides the merger change.
+
+The grade is not signed off. Its partition is: `signoff/hist_chan_125.toml`
+ends SIGNOFF PASS in its `--record` run (29 checks) and in its `--release`
+run (30 checks). Its top is not. The first top that the flow built missed
+setup by 0.105 ns at one endpoint (`m_axis_tready` to
+`u_merger/m_axis_tdata[58]`) and failed the `frozen` check on pins and pin
+order, since the flow had placed the ports inside their bands by its own
+placer rather than at release 1.2's positions (`runs/grade125_closure.rst`,
+section 7). The grade now places every signal port at release 1.2's shape
+(`constraints/hist_top_125_pins.tcl`); a second top with those pins was
+being built when this release was written, and its placement has all 288
+signal ports equal to release 1.2's, but it has not been routed and signed
+off. The top's mutant draw catches 25 of 30 (26 needed) and its five
+survivors are undecided by the sign-off proofs, a `tool:` row
+(`signoff/pending`), so the grade's top cannot pass `--release` until that
+row closes. Release 1.2 stays signed off and rebuilds byte-equal
+(`runs/release_1.3.rst`, section 5).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks (`--record` run) | `make GRADE=125 chan-signoff`, `--record` |
+| Partition release run | SIGNOFF PASS | PASS, 30 checks | `signoff run signoff/hist_chan_125.toml --release` |
+| Partition setup, slow corner | slack at least 0 | +0.121 ns | partition sign-off (`runs/signoff.csv`, `hist_chan_125`) |
+| Partition hold, fast corner | slack at least 0 | +0.075 ns | partition sign-off |
+| Partition cells, synthesized | ceiling 32,000 | 16,063 | partition sign-off, `synth_cells` |
+| Partition die area | at most 1,121,000 um2 | 1,120,180 um2 | partition sign-off `goals` |
+| Partition power, workload at 8.00 ns | none set | 44.21 mW | partition sign-off `power` |
+| Partition static IR drop | at most 2.0% | 0.13% | partition sign-off `ir` |
+| Partition mutants | 26 of 30 | 26 | partition sign-off `mutants` |
+| Top sign-off | SIGNOFF PASS | not reached: first build FAIL on `slack` and `frozen`; second build not signed off | `signoff run signoff/hist_top_125.toml --record` |
+| Top setup, slow corner | slack at least 0 | -0.105 ns, one endpoint (first build) | top sign-off `slack` |
+| Top drop-in for release 1.2 | outline, ports, pins, pin order kept | first build: outline and ports kept, 258 pins moved, 265 order changes; second build placed with all 288 ports equal | top sign-off `frozen`; `runs/grade125_closure.rst`, section 7 |
+| Top mutants | 26 of 30 | 25, open (`tool:`) | `make GRADE=125 grade-verify` |
+| Sustained throughput | 4 photons per cycle | 4.000 | sign-off bench at 8.00 ns, run `workload` |
+| Column close to last record | at most 550 cycles | 542 | sign-off bench at 8.00 ns |
+| Encoder interval of 125 cycles | every run of the bench passes | 11 runs pass | `make GRADE=125 grade-bench` |
+| Merger against release 1.2's | equal | 722 of 722 points proven | `make GRADE=125 grade-equiv` |
+| Masking checks of the top's survivors | every run | 11 runs pass | `make GRADE=125 masking-checks` |
+| Scan shift, ten chains at 25 MHz | every chain | all ten pass (first top build) | `make GRADE=125 scan-shift-top` |
+| Four-state reset simulation | no unknown control output | pass | `make GRADE=125 reset-xsim` |
+| Partition floorplan and scan check | clean | clean | `make GRADE=125 chan-check` |
+| Top floorplan check | clean | clean (first build, placed) | `make GRADE=125 top-check` |
+| Partition hand-off against sign-off | within 5 ps | port budgets within 0.7 ps, pass | `make GRADE=125 handoff-chan` |
+| Flat timing, clock report, hold buffers, idle power, top hand-off | as for release 1.2 | not run: they need the signed-off top | `runs/release_1.3.rst`, section 4 |
+
 ## Use
 
 The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the lock, design, bench and coverage checks of ECO 1 on the patched
+It runs, beside each other, release 1.2's checks and the grade's (the
+grade's lock, design, bench and mutant checks, the merger's equivalence,
+the bench with the grade's encoder interval, the grade partition's flow
+through placement with its floorplan check, and both grade levels' early
+checks). Release 1.2's half runs the sign-off command's lock, design,
+bench, coverage and mutant checks, the lock, design, bench and coverage checks of ECO 1 on the patched
 copy, the reference model's tests, the four-state reset simulation, the
 bad-input cases of the ECO's split net finder, the masking checks that
 stand in for the top's undecided mutants, the partition flow through
@@ -118,16 +185,35 @@ Other targets:
 | `make eco1-src`, `make eco1-synth` | ECO 1's patched copy of RTL and bench in `build/eco1/src`, and its synthesis for the equivalence check |
 | `make eco1-layout`, `make eco1-signoff` | ECO 1 on release 1.1's routed top, by spare cells alone, into `build/hist_top_eco1`, and its whole sign-off |
 | `make eco1-report`, `make eco1-check` | flat timing of ECO 1's new paths and the routed length of each net it touched; the floorplan check of the ECO'd top |
-| `make signoff` | both levels from a clean checkout to GDS, ECOs included, then ECO 1 on the routed top, the sign-off of all three configurations and the checks below (108 minutes here at `CORES=6` with ECO 1 and all three sign-offs, with other work beside it; it varies by machine) |
+| `make signoff` | release 1.2 and the 125 MHz grade side by side from a clean checkout, each in a make of its own with its log in `build/`: for release 1.2 both levels to GDS, ECOs included, then ECO 1 on the routed top, the sign-off of all three configurations and the checks below (108 minutes here at `CORES=6` for release 1.2 alone, with other work beside it; it varies by machine); for the grade both levels to GDS and its sign-offs and checks (not yet run as one command, `runs/release_1.3.rst`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and plain SDC of both levels into `build/handoff` (the ECO'd top; `TOP_RELEASE=1.1` gives release 1.1's), each level then timed in a plain `sta` session from those views against its sign-off figures (within 5 ps), the top's Liberty clock tree paths written from flat timing and checked within 0.02 ns, with a manifest of sizes, checksums and commits |
 | `make flat-timing`, `make clock-report`, `make hold-area`, `make idle-power` | the project's own checks of the targets that sign-off does not measure, read from `build/handoff` |
 | `make top-check`, `make top-port-report` | the top's floorplan check (channels, spine, clock pin distances) and the distance from every port to its register |
 | `make reset-xsim`, `make scan-shift-top`, `make masking-checks` | four-state reset simulation, scan shift through all ten chains, checkers bound into the RTL for the undecided mutants |
 | `make figures` | the generated tables of the clock distribution, hold closure, idle power and integration documents |
 | `make reports-cases` | the bad-input cases of the project's own checks, the hand-off SDC comparison's included (`make handoff-cases`) |
+| `make GRADE=125 TARGET` | any target above for the 125 MHz grade, in its own folders (`build/hist_chan_125`, `build/hist_top_125`, `build/handoff_125`) |
+| `make GRADE=125 grade-src`, `grade-equiv`, `grade-bench` | the grade's patched sources in `build/grade125/src`, the proof that its merger equals release 1.2's, and the bench with a 125-cycle encoder interval |
+| `make GRADE=125 top-pins` | the grade's port shapes copied from release 1.2's routed top into `constraints/hist_top_125_pins.tcl` |
 
 ## Open items
 
+- The 125 MHz grade's top is not signed off (section above): its second
+  build, with release 1.2's port shapes, is to be routed, ECO'd and signed
+  off (`make GRADE=125 top-place top-backend`, then `signoff run
+  signoff/hist_top_125.toml --record`, and `make GRADE=125 handoff
+  flat-timing clock-report hold-area idle-power scan-shift-top`). The first
+  build's single setup miss ran through an `sg13g2_o21ai_1` that drove
+  50 fF with a 0.78 ns transition, which the top's ECO did not resize.
+- The grade's top mutant row (`hist_top_125:mutants:all`, `tool:`) is open
+  as release 1.1's is, so the grade's top cannot pass `--release` while it
+  stands; `make GRADE=125 masking-checks` shows the five survivors masked
+  on all eleven bench runs.
+- The grade's hand-off views of the top (the partition's were built and
+  checked), flat timing across both levels,
+  the clock report, hold-buffer area and idle power at 8.00 ns were not
+  produced: each needs the signed-off top. `make signoff` from a clean
+  clone, building both grades, was not run for release 1.3.
 - The top configuration of release 1.1 (`signoff/hist_top.toml`) stays
   SIGNOFF OPEN on its mutant row (`tool:`, `signoff/pending`); release 1.2's
   top configuration passes.
@@ -146,7 +232,11 @@ Other targets:
   configuration's clock comment and the clock distribution document follow.
   Holding the gate at the centre alone would leave the one-size gate
   driving 450 um of wire (0.39 ns of slew at its tree's first buffer on
-  placement estimates).
+  placement estimates). The 125 MHz grade does this by settings of its own
+  (`TOP_GATE_FAR_SINKS = 300`, `TOP_GATES_FIRM = 1`): in its first top the
+  clock step put the gate among its 274 sinks, 487 um from the centre, and
+  held the seven root gates FIRM. The clock distribution document still
+  describes release 1.2.
 - Not run: the stricter antenna deck on either GDS; the hand-off SDC was
   read by OpenSTA only.
 
