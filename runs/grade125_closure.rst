@@ -349,5 +349,9 @@ Global route, WNS                +0.21 ns        +0.35 ns
 Signal ports equal to 1.2's      30 of 288       288 of 288
 ===============================  ==============  ==============
 
-The second build had not been routed when this record was written, so its
-ECO and sign-off are open (``runs/release_1.3.rst``, section 6).
+The second build routed with no violation. After its clock balance, the
+ECO's two-corner session read -0.342 ns of setup at the slow corner (a
+session that reads the ``STATUS`` path from ``m_axis_tready`` short,
+section 2) and +0.030 ns of hold at the fast one, with 8 slew and 3 load
+misses. Its ECO and sign-off were not finished for this release
+(``runs/release_1.3.rst``, section 6).

@@ -25,8 +25,8 @@ clock budget and views were then written again with those of 5db077b
 no later commit changes what its steps produce. Its top was built by
 ``make GRADE=125 top-place top-backend`` on that partition's views with
 the scripts of 5db077b; that first top failed sign-off (section 3), and a
-second top, with the port shapes of 7a521d6, was placed but not routed
-before this release was written.
+second top, with the port shapes of 7a521d6, was routed and its clocks
+balanced, but its ECO and sign-off were not finished for this release.
 
 2. Changes of the grade
 =======================
@@ -98,7 +98,7 @@ Configuration                    Layout                        Verdict
 ``signoff/hist_top_125.toml``    first grade top (5db077b)     ``--record`` run stopped after
                                                                ``slack`` and ``frozen`` had
                                                                failed; no record written
-``signoff/hist_top_125.toml``    second grade top (7a521d6)    not run: not routed
+``signoff/hist_top_125.toml``    second grade top (7a521d6)    not run: ECO not finished
 ===============================  ============================  ==================================
 
 The partition's figures: setup +0.121 ns at the slow corner, hold +0.075 ns
@@ -201,7 +201,7 @@ commit.
 6. Open and not checked
 =======================
 
-- The grade's top: the second build is to be routed, given its ECO and
+- The grade's top: the second build's ECO is to be finished and the top
   signed off; then its ``--record`` row, the own checks of section 4 that
   were not run, and the top's hand-off views. If it misses again, the
   next cause to take up is the top ECO's sizing of the merger's paths from

@@ -82,4 +82,4 @@ hist_top_125_place_first,top,place,-0.12,-0.27,-0.38,,,,grade top on the grade p
 hist_top_125_grt_first,top,grt,0.21,0.00,0.38,,,,single-corner session with nominal RC
 hist_top_125_signoff_first,top,signoff,-0.105,-0.11,,,,,--record run stopped: slack one endpoint (m_axis_tready to m_axis_tdata[58]); frozen: 258 pins moved and 265 order changes against release 1.2
 hist_top_125_place_pins,top,place,-0.13,-0.23,-0.33,,,,second build with release 1.2's port shapes (constraints/hist_top_125_pins.tcl); 288 of 288 ports equal
-hist_top_125_grt_pins,top,grt,0.35,0.00,0.39,,,,second build; single-corner session with nominal RC; not routed in release 1.3
+hist_top_125_grt_pins,top,grt,0.35,0.00,0.39,,,,second build; single-corner session with nominal RC; routed with no violation; after its clock balance the ECO's two-corner session read -0.342 setup; ECO and sign-off not finished in release 1.3

@@ -119,10 +119,10 @@ setup by 0.105 ns at one endpoint (`m_axis_tready` to
 order, since the flow had placed the ports inside their bands by its own
 placer rather than at release 1.2's positions (`runs/grade125_closure.rst`,
 section 7). The grade now places every signal port at release 1.2's shape
-(`constraints/hist_top_125_pins.tcl`); a second top with those pins was
-being built when this release was written, and its placement has all 288
-signal ports equal to release 1.2's, but it has not been routed and signed
-off. The top's mutant draw catches 25 of 30 (26 needed) and its five
+(`constraints/hist_top_125_pins.tcl`); a second top with those pins has
+all 288 signal ports equal to release 1.2's and was routed with no
+violation and its clocks balanced, but its ECO and sign-off were not
+finished for this release. The top's mutant draw catches 25 of 30 (26 needed) and its five
 survivors are undecided by the sign-off proofs, a `tool:` row
 (`signoff/pending`), so the grade's top cannot pass `--release` until that
 row closes. Release 1.2 stays signed off and rebuilds byte-equal
@@ -139,7 +139,7 @@ row closes. Release 1.2 stays signed off and rebuilds byte-equal
 | Partition power, workload at 8.00 ns | none set | 44.21 mW | partition sign-off `power` |
 | Partition static IR drop | at most 2.0% | 0.13% | partition sign-off `ir` |
 | Partition mutants | 26 of 30 | 26 | partition sign-off `mutants` |
-| Top sign-off | SIGNOFF PASS | not reached: first build FAIL on `slack` and `frozen`; second build not signed off | `signoff run signoff/hist_top_125.toml --record` |
+| Top sign-off | SIGNOFF PASS | not reached: first build FAIL on `slack` and `frozen`; second build routed, not signed off | `signoff run signoff/hist_top_125.toml --record` |
 | Top setup, slow corner | slack at least 0 | -0.105 ns, one endpoint (first build) | top sign-off `slack` |
 | Top drop-in for release 1.2 | outline, ports, pins, pin order kept | first build: outline and ports kept, 258 pins moved, 265 order changes; second build placed with all 288 ports equal | top sign-off `frozen`; `runs/grade125_closure.rst`, section 7 |
 | Top mutants | 26 of 30 | 25, open (`tool:`) | `make GRADE=125 grade-verify` |
@@ -199,7 +199,7 @@ Other targets:
 ## Open items
 
 - The 125 MHz grade's top is not signed off (section above): its second
-  build, with release 1.2's port shapes, is to be routed, ECO'd and signed
+  build, with release 1.2's port shapes, is to be given its ECO and signed
   off (`make GRADE=125 top-place top-backend`, then `signoff run
   signoff/hist_top_125.toml --record`, and `make GRADE=125 handoff
   flat-timing clock-report hold-area idle-power scan-shift-top`). The first
