@@ -9,7 +9,7 @@ SCAN_TOP_ODB ?= build/hist_top/results/6_final.odb
 SCAN_ARGS    ?=
 SCAN_WORK    := build/own_checks/scan_shift$(if $(GRADE),_$(GRADE))
 
-.PHONY: reset-xsim masking-checks scan-shift scan-shift-top split-nets-cases
+.PHONY: reset-xsim masking-checks scan-shift scan-shift-top split-nets-cases scan-guard-cases
 
 # Four-state reset simulation of the RTL (Icarus)
 reset-xsim:
@@ -48,3 +48,15 @@ split-nets-cases:
 	$(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/split_net_pinjoin $(SPLIT_WORK)/pinjoin.txt
 	test ! -s $(SPLIT_WORK)/pinjoin.txt
 	! $(PYTHON) eco/split_nets.py tests/cases/split_net_reference tests/cases/missing $(SPLIT_WORK)/none.txt
+
+# The stitch script on a small block whose south chain would end on a
+# reset synchronizer's first stage: without the guard, with it, and with a
+# reset port that feeds no flop. SCAN_STITCH may name another copy of the
+# script.
+GUARD_WORK  := build/own_checks/scan_guard
+SCAN_STITCH ?= flow/common/scan_stitch.tcl
+
+scan-guard-cases:
+	mkdir -p $(GUARD_WORK)
+	set -o pipefail; SCAN_STITCH=$(abspath $(SCAN_STITCH)) openroad -exit -no_init -no_splash -threads 1 tests/scan_guard.tcl \
+	  2>&1 | tee $(GUARD_WORK)/scan_guard.log

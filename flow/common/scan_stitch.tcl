@@ -28,7 +28,55 @@ set flops  [lsort -real -index [expr {$::env(SCAN_SPLIT_AXIS) eq "x" ? 1 : 2}] $
 set half   [expr {[llength $flops] / 2}]
 set chains [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
 
-proc chain_order {members column_width from_east} {
+# First stages of the reset synchronizers: scan flops whose data input
+# comes from a port of SCAN_RESET_PORTS through buffers and inverters alone,
+# exactly one for each port
+proc from_reset_port {iterm ports} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $ports} {
+        return [$bterm getName]
+      }
+    }
+    set inputs {}
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal]} {
+            lappend inputs $input
+          }
+        }
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set reset_ports  [expr {[info exists ::env(SCAN_RESET_PORTS)] ? $::env(SCAN_RESET_PORTS) : {}}]
+set first_stages {}
+set stage_ports  [dict create]
+foreach member $flops {
+  set inst [lindex $member 0]
+  set port [from_reset_port [$inst findITerm D] $reset_ports]
+  if {$port ne ""} {
+    lappend first_stages [$inst getName]
+    dict lappend stage_ports $port [$inst getName]
+    puts "Synchronizer first stage: [$inst getName] ($port)"
+  }
+}
+foreach port $reset_ports {
+  set found [expr {[dict exists $stage_ports $port] ? [llength [dict get $stage_ports $port]] : 0}]
+  if {$found != 1} {
+    error "scan_stitch: $found synchronizer first stages found for the port $port"
+  }
+}
+
+proc chain_order {members column_width from_east first_stages} {
   set columns [dict create]
   foreach member $members {
     dict lappend columns [expr {int(floor([lindex $member 1] / $column_width))}] $member
@@ -55,9 +103,17 @@ proc chain_order {members column_width from_east} {
   }
 
   # A chain must not end on the first stage of a reset synchronizer, whose
-  # output is also its own metastable input.
-  while {[string match *stage1_n* [[lindex $order end 0] getName]]} {
+  # output would then also drive scan_out.
+  for {set moved 0} {$moved < [llength $order]} {incr moved} {
+    set last [[lindex $order end 0] getName]
+    if {$last ni $first_stages} {
+      break
+    }
+    puts "Scan chain end moved off synchronizer first stage $last"
     set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+  if {$moved == [llength $order]} {
+    error "scan_stitch: every flop of a chain is a synchronizer first stage"
   }
   return $order
 }
@@ -75,7 +131,7 @@ proc output_net {block inst index} {
 set from_east [expr {$::env(SCAN_PIN_EDGE) eq "east"}]
 set link 0
 foreach chain $chains number $::env(SCAN_CHAINS) {
-  set order [chain_order $chain $column_width $from_east]
+  set order [chain_order $chain $column_width $from_east $first_stages]
   set scan_in  [$block findBTerm "scan_in\[$number\]"]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
