@@ -38,12 +38,14 @@ set_max_fanout 8 [current_design]
 # Port budgets
 # ---------------------------------------------------------------------------
 # Every input is registered at the partition edge and every output leaves a
-# register. The top drives and samples these ports from its fan-out and merge
-# registers in the spine, within about 300 um of the pin span. Each side of a
-# boundary path gets 3.5 ns (launch and top wire, or top wire and capture),
-# which leaves the partition 8.70 - 0.26 - 3.5 = 4.94 ns from pin to register
-# and from register to pin. The minimum of 0.10 ns is less than the clock to
-# output of any top register at the fast corner.
+# register. The top drives the inputs from its fan-out registers in the
+# spine, which took at most 2.5 ns of the cycle (rst_n) in release 1.2, so
+# an input keeps 3.5 ns outside and leaves the partition 8.70 - 0.26 - 3.5 =
+# 4.94 ns. The record and status outputs run up to 900 um across the spine
+# into the merger, which took 4.45 to 4.55 ns from the west partitions, so
+# the outputs get 4.8 ns outside and the partition 8.70 - 0.26 - 4.8 =
+# 3.64 ns from register to pin. The minimum of 0.10 ns is less than the
+# clock to output of any top register at the fast corner.
 # Budgets count from the mean clock arrival, by the sign-off SDC procedures.
 # A sign-off session has them loaded; the flow names them in SIGNOFF_SDC_PROCS.
 if {[info commands at_mean_arrival] eq ""} {
@@ -56,5 +58,5 @@ set_input_delay  {*}$outside -max 3.50 $inputs
 set_input_delay  {*}$outside -min 0.10 $inputs
 
 # Point record, status and scan outputs
-set_output_delay {*}$outside -max 3.50 $outputs
+set_output_delay {*}$outside -max 4.80 $outputs
 set_output_delay {*}$outside -min 0.00 $outputs

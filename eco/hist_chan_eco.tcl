@@ -9,15 +9,13 @@
 # flow's rules and its fast corner with about 11% less. On the first routed
 # partition the flow's extraction read hold 0.04 ns worse than sign-off at
 # the slow corner and 0.01 ns worse at the fast corner, and setup 0.36 ns
-# better. Hold is therefore repaired to 0.05 ns, no hold buffer may take a
-# path under 0.50 ns of setup slack, and loads and transitions keep 20%.
-# CHAN_ECO_HOLD_MARGIN raises the hold margin where a grade sets it (the
-# figures of the hold closure document read the literal line).
-set hold_margin  0.05
+# better. At a repair to 0.05 ns, sign-off read the bank SRAM data and
+# address inputs 0.031 ns (125 MHz grade) and -0.022 ns (release 1.4) at
+# the fast corner. Those inputs have over 0.5 ns of setup slack, so hold is
+# repaired to 0.10 ns, no hold buffer may take a path under 0.50 ns of
+# setup slack, and loads and transitions keep 20%.
+set hold_margin  0.10
 set setup_margin 0.50
-if {[info exists ::env(CHAN_ECO_HOLD_MARGIN)]} {
-  set hold_margin $::env(CHAN_ECO_HOLD_MARGIN)
-}
 
 source [file join [file dirname [info script]] eco_open.tcl]
 

@@ -16,9 +16,40 @@ set slow_transition 0.50
 set slow_slack      1.00
 set unit_load       40e-15
 
+# A net that reaches an SRAM input through buffers alone is left as it is
+# while its transition stays under 2.0 ns, 80% of the kit's limit. The
+# SRAMs want up to 1.0 ns of hold at the slow corner, which the slow edges
+# on such nets provide: on release 1.4's first partition a buffer beside an
+# sg13g2_a21oi_2 that drove 297 fF, and its buf_2 load resized, took
+# 1.17 ns off the path into A_DIN[25] and left it 0.15 ns short of hold. A
+# net over 2.0 ns is sized whatever its slack: repair_design left an SRAM
+# address net at 2.52 ns on that partition, which sign-off read at 2.81 ns.
+set kept_transition 2.00
+
+proc reaches_macro {net depth} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {$depth > 0 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_macro [$output getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set db  [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set slow_nets {}
+set kept      0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [$net isDoNotTouch]} {
@@ -31,7 +62,12 @@ foreach net [$block getNets] {
   }
   set pin [sta::find_pin [$driver getName]]
   set slack [get_property $pin slack_max]
-  if {$slack eq "INF" || $slack > $slow_slack || [get_property $pin slew_max] < $slow_transition} {
+  set slew  [get_property $pin slew_max]
+  if {$slack eq "INF" || $slew < $slow_transition || ($slack > $slow_slack && $slew < $kept_transition)} {
+    continue
+  }
+  if {$slew < $kept_transition && [reaches_macro $net 4]} {
+    incr kept
     continue
   }
   set load 0.0
@@ -68,4 +104,4 @@ foreach entry $slow_nets {
     incr buffered
   }
 }
-puts "ECO: [llength $slow_nets] slow setup path drivers, $resized resized, $buffered given a buffer beside them"
+puts "ECO: [llength $slow_nets] slow setup path drivers, $resized resized, $buffered given a buffer beside them, $kept into SRAM inputs kept"

@@ -29,7 +29,7 @@ chan_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 CHAN_ORFS = $(call chan_orfs,$(CHAN_BUILD))
 
 .PHONY: chan-synth chan-floorplan chan-place chan-place-check chan-check chan-timing chan-early chan-ci chan-clean
-.PHONY: chan-cts chan-report chan-budget chan-grt chan-route chan-final chan-leaves chan-eco chan-views chan-image chan-backend chan-signoff
+.PHONY: chan-cts chan-report chan-budget chan-grt chan-route chan-final chan-leaves chan-eco chan-eco-again chan-views chan-image chan-backend chan-signoff
 
 # ---------------------------------------------------------------------------
 # Implementation
@@ -120,7 +120,21 @@ CHAN_ECO_INTO ?= $(CHAN_BUILD)
 
 chan-eco: chan-leaves
 	$(call run_eco,$(call chan_orfs,$(CHAN_LEAVES),$(CHAN_ECO_CORES)),$(CHAN_ECO_ORFS),$(CHAN_LEAVES),$(CHAN_ECO),eco/hist_chan_eco.tcl,$(CHAN_ECO_INTO))
+	if grep -Eq '$(CHAN_ECO_MISS)' $(CHAN_LEAVES)/logs/6_1_eco_route.log; then \
+	  $(MAKE) --no-print-directory chan-eco-again || exit 1; \
+	fi
 	$(MAKE) --no-print-directory chan-budget CHAN_BUDGET_STAGE=6_final
+
+# The ECO times the nets that it adds or changes before they are routed. On
+# release 1.4's partition its extracted report then read one SRAM input
+# 0.016 ns short of hold and two slew violations. Where that report shows a
+# hold miss or a slew or load violation, the ECO runs again on its own
+# routed result, with every net extracted, in a folder of its own.
+CHAN_ECO_MISS  := ^ECO after +[a-z]+ +setup WNS +[-0-9.]+ +hold WNS +-|^ECO after: ([1-9][0-9]* slew|[0-9]+ slew and [1-9])
+CHAN_ECO_AGAIN := $(CHAN_BUILD)/eco_again
+
+chan-eco-again:
+	$(call run_eco,$(call chan_orfs,$(CHAN_ECO),$(CHAN_ECO_CORES)),$(call chan_orfs,$(CHAN_ECO_AGAIN)),$(CHAN_ECO),$(CHAN_ECO_AGAIN),eco/hist_chan_eco.tcl,$(CHAN_ECO_INTO))
 
 # Clock latency from the partition clock pin, for the top's tree and
 # constraints.

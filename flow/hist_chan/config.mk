@@ -21,6 +21,9 @@ CHAN_RTL ?= $(CHAN_ROOT)/rtl/hist_pkg.sv \
 export VERILOG_FILES = $(CHAN_RTL)
 export SDC_FILE      = $(CHAN_ROOT)/constraints/hist_chan.sdc
 
+# The budget file carries the port budgets as well as the clock latency.
+export CHAN_BUDGET_PORTS = 1
+
 export ADDITIONAL_LEFS      = $(SRAM_VIEWS)/lef/$(SRAM).lef
 export ADDITIONAL_GDS       = $(SRAM_VIEWS)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS      = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib

@@ -18,17 +18,9 @@ export CHAN_SDC = $(SDC_FILE)
 
 export ABC_CLOCK_PERIOD_IN_PS = 8000
 
-# The budget file carries the port budgets as well as the clock latency.
-export CHAN_BUDGET_PORTS = 1
-
 # ---------------------------------------------------------------------------
 # ECO on the routed partition
 # ---------------------------------------------------------------------------
-# The ECO repaired hold to 0.05 ns in the flow's extraction, which left the
-# bank SRAM address inputs 0.031 ns at the fast corner in sign-off. Those
-# inputs have over 2 ns of setup slack, so the grade repairs to 0.10 ns.
-export CHAN_ECO_HOLD_MARGIN = 0.10
-
 # The ECO's first routing reached 72 violations by its 13th pass and kept
 # them to the 16th. It stops after 20 passes, and the nets that the
 # router's report names are then taken up and routed again.
