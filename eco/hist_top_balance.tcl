@@ -291,6 +291,47 @@ proc add_stage {branch pins} {
   return 1
 }
 
+# A late SRAM whose leaf buffer also clocks flops is moved ahead of that
+# buffer, onto the net that drives it. On the release 1.4 tops the point
+# FIFO came out 0.12 to 0.22 ns late on such a leaf, and delaying the
+# partition branches moved it as much as the target in every round. The
+# kit's fanout limit of 8 holds on that net too.
+proc lift_sram {branch pins} {
+  global bias joined
+  set before [offset $branch slow]
+  set leaf_net [[lindex $pins 0] getNet]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  set input [$leaf findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  set upper [$input getNet]
+  set loads [llength $pins]
+  foreach iterm [$upper getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    return 0
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $upper
+  }
+  set after [offset $branch slow]
+  if {abs($after - $bias) >= abs($before - $bias)} {
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    return 0
+  }
+  lappend joined $leaf_net $upper
+  puts [format "Balance: %s moved ahead of %s, offset %+.3f ns" $branch [$leaf getName] $after]
+  return 1
+}
+
 # ---------------------------------------------------------------------------
 # Partition branches
 # ---------------------------------------------------------------------------
@@ -422,7 +463,9 @@ foreach branch [lsort [dict keys $sinks]] {
     set driver [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
   }
   if {!$own} {
-    puts [format "Balance: %s stays %+.3f ns late, with no stage of its own" $branch $now]
+    if {![lift_sram $branch $pins]} {
+      puts [format "Balance: %s stays %+.3f ns late, with no stage of its own" $branch $now]
+    }
     continue
   }
   for {set step 0} {$step < 6} {incr step} {

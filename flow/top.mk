@@ -8,7 +8,7 @@ export SIGNOFF_SDC_PROCS ?= $(abspath $(dir $(realpath $(shell command -v signof
 TOP_LEVEL  := hist_top$(if $(GRADE),_$(GRADE))
 TOP_BUILD  := $(abspath build/$(TOP_LEVEL))
 TOP_CONFIG := $(abspath flow/$(TOP_LEVEL)/config.mk)
-TOP_CORES  ?= 4
+TOP_CORES  ?= 6
 
 # The partition's own views once its flow has written them, otherwise views
 # derived from its planned outline and port budget. Its GDS and clock
@@ -152,11 +152,15 @@ TOP_MACROS      = hist_chan 4 RM_IHPSG13_2P_512x32_c2_bm_bist 1 RM_IHPSG13_1P_25
 TOP_PLACE_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/place_check.tcl) \
   CHECK_MACROS="$(TOP_MACROS)" CHECK_BOUNDARY=die
 
-# The grade's port shapes, copied from release 1.2's routed top
+# Both grades' port shapes, copied from release 1.2's routed top, which
+# make eco1-layout builds at commit fa7852f
+PIN_SOURCE ?= build/hist_top_eco1/results/6_final.odb
+
 top-pins:
-	PIN_COPY_ODB=build/hist_top_eco1/results/6_final.odb \
-	PIN_COPY_OUT=constraints/hist_top_125_pins.tcl \
-	PIN_COPY_NOTE="release 1.2's routed top (build/hist_top_eco1/results/6_final.odb, make GRADE=125 top-pins)" \
+	test -f $(PIN_SOURCE)
+	PIN_COPY_ODB=$(PIN_SOURCE) \
+	PIN_COPY_OUT=constraints/hist_top_pins.tcl \
+	PIN_COPY_NOTE="release 1.2's routed top (make top-pins PIN_SOURCE=$(PIN_SOURCE))" \
 	openroad -exit -no_init -no_splash $(abspath scripts/pin_copy.tcl)
 
 top-place-check:

@@ -15,11 +15,11 @@ synth = "build/hist_top_125/results/1_2_yosys.v"
 odb   = "build/hist_top_125/results/6_final.odb"
 gds   = "build/hist_top_125/results/6_final.gds"
 
-# Drop-in for release 1.2: the same ports, pin shapes, pin order and outline
+# Drop-in for the release top: the same ports, pin shapes, pin order and outline
 [frozen]
-start  = "build/hist_top_eco1/results/6_final.odb"
+start  = "build/hist_top/results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade is a new layout from RTL, so only its outline, ports and pins are held to release 1.2's routed top"
+reason = "the grade is a drop-in for the release top, a layout of its own from the same RTL, so only its outline, ports and pins are held to the release's routed top"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

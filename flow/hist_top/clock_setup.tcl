@@ -51,15 +51,15 @@ puts [format "Clock: input buffer %.1f um from the clk port, %d trunk stages ove
 # Root gates
 # ---------------------------------------------------------------------------
 # Each partition gate stands 20 um from the centre towards its partition's
-# clock pin, and the datapath and AXI gates stand at the centre. A gate
-# whose sinks lie more than TOP_GATE_FAR_SINKS from the centre (600 um
-# unless set, so the calibration table's) stands among them instead. A one-size gate at the centre drove 890 um of
-# wire to the table's branch, which came out 0.43 ns late at the slow
-# corner and 0.14 ns early against the partition flops at the fast corner
-# once balanced. The trunk's last stage drives that wire instead.
-set offset [expr {round(20.0 * $dbu)}]
-set far_limit [expr {[env_var_exists_and_non_empty TOP_GATE_FAR_SINKS] ? $::env(TOP_GATE_FAR_SINKS) : 600.0}]
-set far_sinks [expr {round($far_limit * $dbu)}]
+# clock pin, and the datapath gate stands at the centre. A gate whose sinks
+# lie more than 300 um from the centre (the AXI and calibration table
+# gates) stands among them instead. A one-size gate at the centre drove
+# 890 um of wire to the table's branch, which came out 0.43 ns late at the
+# slow corner and 0.14 ns early against the partition flops at the fast
+# corner once balanced, and would drive 450 um to the AXI registers. The
+# trunk's last stage drives that wire instead.
+set offset    [expr {round(20.0 * $dbu)}]
+set far_sinks [expr {round(300.0 * $dbu)}]
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match u_clock_reset/u_*_gate/u_cell [$inst getName]]} {
@@ -146,9 +146,7 @@ detailed_placement
 check_placement -verbose
 
 # The tree builder moves a PLACED gate to the middle of the net it drives.
-if {[env_var_exists_and_non_empty TOP_GATES_FIRM] && $::env(TOP_GATES_FIRM)} {
-  foreach inst $gates {
-    $inst setPlacementStatus FIRM
-  }
-  puts "Clock: [llength $gates] root gates held FIRM"
+foreach inst $gates {
+  $inst setPlacementStatus FIRM
 }
+puts "Clock: [llength $gates] root gates held FIRM"

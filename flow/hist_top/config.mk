@@ -91,6 +91,7 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # Placement
 # ---------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pin_constraints.tcl
+export TOP_PIN_FILE                  = $(TOP_ROOT)/constraints/hist_top_pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/port_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/reset_tree.tcl
@@ -109,6 +110,9 @@ export SKIP_REPORT_METRICS           = 1
 export SCAN_CHAINS     = 8 9
 export SCAN_SPLIT_AXIS = y
 export SCAN_PIN_EDGE   = west
+
+# Reset ports whose synchronizer first stages no chain may end on
+export SCAN_RESET_PORTS = rst_n rst_axi_n
 
 # Spare gates for metal-only ECOs, about 1% of the routed top's own cells
 export SPARE_GROUPS = 16
@@ -130,7 +134,8 @@ export SLEW_MARGIN        = 20
 # Clock tree
 # ---------------------------------------------------------------------------
 # The root gates, the free branch buffer and the partition branch buffers
-# are placed at the die centre before the tree is built. The trunk from the
+# are placed at the die centre before the tree is built, except the AXI and
+# calibration table gates, which stand among their sinks. The trunk from the
 # west port carries sg13g2_buf_16 stages 340 um apart. Leaf clusters keep
 # the kit's fanout limit of 8. The builder's own latency balance is turned
 # off: it took the root gates for zero-latency sinks and put 24 buffers

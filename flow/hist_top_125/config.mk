@@ -19,16 +19,6 @@ export TOP_SDC  = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 8000
 
 # ---------------------------------------------------------------------------
-# Clock tree
-# ---------------------------------------------------------------------------
-# The tree builder moves a root gate to the middle of the net it drives
-# unless the gate is FIRM. The AXI gate's sinks lie 470 um from the centre,
-# so at 300 um it stands among them by the script's rule, and every root
-# gate is held where the script puts it.
-export TOP_GATE_FAR_SINKS = 300
-export TOP_GATES_FIRM     = 1
-
-# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # The merger's paths from m_axis_tready missed by 0.32 ns after the tree in
@@ -50,13 +40,3 @@ export ECO_RC_SCALE = slow 1.12 fast 0.88
 # (flow/common/rc_corners.tcl).
 export LAYER_PARASITICS_FILE = $(GRADE_ROOT)/flow/common/rc_corners.tcl
 export RC_CORNER_SCALE       = slow 1.12 typ 1.00 fast 0.88
-
-# ---------------------------------------------------------------------------
-# Ports
-# ---------------------------------------------------------------------------
-# The grade is a drop-in for release 1.2, so every signal port is placed
-# where release 1.2's routed top has it (constraints/hist_top_125_pins.tcl,
-# written by make GRADE=125 top-pins). Placed by the bands alone, 258 of
-# the first layout's pins stood elsewhere (runs/grade125_closure.rst,
-# section 7).
-export TOP_PIN_FILE = $(GRADE_ROOT)/constraints/hist_top_125_pins.tcl
