@@ -7,11 +7,11 @@
 # from the clock pin driven by sg13g2_buf_16, the top's branch buffer:
 # min and max over every flop and SRAM clock pin, mean over the flops.
 
-set hist_chan_latency(slow,min)   1.108
-set hist_chan_latency(slow,max)   1.253
-set hist_chan_latency(slow,mean)  1.144
+set hist_chan_latency(slow,min)   1.109
+set hist_chan_latency(slow,max)   1.260
+set hist_chan_latency(slow,mean)  1.146
 set hist_chan_latency(fast,min)   0.499
-set hist_chan_latency(fast,max)   0.596
+set hist_chan_latency(fast,max)   0.599
 set hist_chan_latency(fast,mean)  0.530
 
 # Port budgets in ns from hist_chan_125.sdc, counted from the mean flop

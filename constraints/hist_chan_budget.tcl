@@ -7,9 +7,19 @@
 # from the clock pin driven by sg13g2_buf_16, the top's branch buffer:
 # min and max over every flop and SRAM clock pin, mean over the flops.
 
-set hist_chan_latency(slow,min)   0.973
-set hist_chan_latency(slow,max)   1.196
-set hist_chan_latency(slow,mean)  1.058
-set hist_chan_latency(fast,min)   0.441
-set hist_chan_latency(fast,max)   0.597
-set hist_chan_latency(fast,mean)  0.501
+set hist_chan_latency(slow,min)   1.050
+set hist_chan_latency(slow,max)   1.213
+set hist_chan_latency(slow,mean)  1.109
+set hist_chan_latency(fast,min)   0.475
+set hist_chan_latency(fast,max)   0.591
+set hist_chan_latency(fast,mean)  0.516
+
+# Port budgets in ns from hist_chan.sdc, counted from the mean flop
+# arrival, and the time that they leave the partition in a 8.70 ns cycle.
+
+set hist_chan_port(input,max)      3.50
+set hist_chan_port(input,min)      0.10
+set hist_chan_port(output,max)     4.80
+set hist_chan_port(output,min)     0.00
+set hist_chan_port(input,inside)   4.94
+set hist_chan_port(output,inside)  3.64
