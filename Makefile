@@ -10,30 +10,21 @@ SIGNOFF ?= signoff
 CORES   ?= 8
 PYTHON  ?= python3
 
-# Top of the release: release 1.2 is ECO 1 on the routed top of release
-# 1.1. TOP_RELEASE=1.1 gives release 1.1's top to the hand-off and checks.
-# GRADE=125 selects the 125 MHz grade instead, built from the release 1.2
-# sources into folders of its own.
-TOP_RELEASE ?= 1.2
-GRADE       ?=
+# GRADE=125 selects the 125 MHz grade, built from the same sources with its
+# own patch into folders of its own.
+GRADE ?=
 ifeq ($(GRADE),125)
 TOP_RELEASE_CONFIG   := signoff/hist_top_125.toml
 TOP_RELEASE_DESIGN   := designs/hist_top_125.json
 TOP_RELEASE_BUILD    := build/hist_top_125
 TOP_RELEASE_ABSTRACT := top-abstract
 HANDOFF_TOP          ?= build/signoff/hist_top_125_full
-else ifeq ($(TOP_RELEASE),1.1)
+else
 TOP_RELEASE_CONFIG   := signoff/hist_top.toml
 TOP_RELEASE_DESIGN   := designs/hist_top.json
 TOP_RELEASE_BUILD    := build/hist_top
 TOP_RELEASE_ABSTRACT := top-abstract
 HANDOFF_TOP          ?= build/signoff/hist_top_full
-else
-TOP_RELEASE_CONFIG   := signoff/hist_top_eco1.toml
-TOP_RELEASE_DESIGN   := designs/hist_top_eco1.json
-TOP_RELEASE_BUILD    := build/hist_top_eco1
-TOP_RELEASE_ABSTRACT := eco1-abstract
-HANDOFF_TOP          ?= build/signoff/hist_top_eco1_full
 endif
 CHAN_RELEASE_CONFIG := signoff/hist_chan$(if $(GRADE),_$(GRADE)).toml
 CHAN_RELEASE_BUILD  := build/hist_chan$(if $(GRADE),_$(GRADE))
@@ -46,7 +37,7 @@ MASKING_ARGS ?= --design $(TOP_RELEASE_DESIGN) $(if $(GRADE),--work build/own_ch
 
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=125
 
-.PHONY: all test ci ci-release ci-scan grade-verify grade-ci bench verify idle-power-chan idle-power signoff signoff-1.2 signoff-125 handoff handoff-chan handoff-top clean
+.PHONY: all test ci ci-release ci-scan grade-verify grade-ci bench verify idle-power-chan idle-power signoff layout-release layout-125 signoff-release signoff-125 handoff handoff-chan handoff-top clean
 
 all: test
 
@@ -83,10 +74,10 @@ ci: grade-src
 	echo "make ci-release: exit $$base, make grade-ci: exit $$grade"; \
 	test $$base -eq 0 -a $$grade -eq 0
 
-ci-release: verify eco1-verify model-test reset-xsim masking-checks split-nets-cases chan-ci ci-scan top-ci
+ci-release: verify model-test reset-xsim masking-checks split-nets-cases scan-guard-cases chan-ci ci-scan top-ci
 
 # The 125 MHz grade: its bench at 8.00 ns and mutants of its own RTL, the
-# merger's equivalence with release 1.2's, the bench with the grade's
+# merger's equivalence with the release's, the bench with the grade's
 # encoder interval, and both levels' early checks
 grade-verify: grade-src
 	$(SIGNOFF) run signoff/hist_top_125.toml --only lock,design,bench,mutants -j $(CORES) --out build/signoff/verify_top_125
@@ -95,11 +86,9 @@ grade-verify: grade-src
 grade-ci:
 	$(GRADE_MAKE) grade-verify grade-equiv grade-bench chan-ci top-ci
 
-# The checks of the release top read the patched sources of ECO 1.
+# The grade's checks read its patched sources.
 ifneq ($(GRADE),)
 reset-xsim masking-checks: grade-src
-else ifneq ($(TOP_RELEASE),1.1)
-reset-xsim masking-checks: eco1-src
 endif
 
 # Scan chains of the placed partition
@@ -123,31 +112,40 @@ idle-power:
 # Sign-off of both levels from a clean checkout
 # ---------------------------------------------------------------------------
 
-# Both levels to GDS, the partition's ECO included, then the sign-off command
-# on each level and the project's own checks. It takes hours; -k goes on past
-# a failing check so that every miss is reported.
-signoff-1.2:
+# Both levels to GDS, the ECOs included, then the sign-off command on each
+# level and the project's own checks. It takes hours; -k goes on past a
+# failing check so that every miss is reported.
+layout-release:
 	$(MAKE) --no-print-directory chan-place chan-backend
 	$(MAKE) --no-print-directory top-place top-backend
-	$(MAKE) --no-print-directory eco1-synth eco1-layout
-	$(MAKE) --no-print-directory -k chan-signoff top-signoff eco1-signoff handoff reset-xsim scan-shift-top \
-	  eco1-check eco1-report flat-timing clock-report hold-area idle-power figures
 
-# The 125 MHz grade in folders of its own, with the same checks
-signoff-125:
+signoff-release:
+	$(MAKE) --no-print-directory -k chan-signoff top-signoff handoff reset-xsim scan-shift-top chan-check top-check \
+	  flat-timing clock-report hold-area idle-power figures
+
+# The 125 MHz grade in folders of its own, with the same checks. Its top's
+# frozen check reads the release's routed top.
+layout-125:
 	$(GRADE_MAKE) chan-place chan-backend
 	$(GRADE_MAKE) top-place top-backend
+
+signoff-125:
 	$(GRADE_MAKE) -k chan-signoff top-signoff handoff reset-xsim scan-shift-top chan-check top-check \
 	  flat-timing clock-report hold-area idle-power grade-bench grade-equiv masking-checks
 
 # Both grades side by side, each in a make of its own with its log in
-# build/, after the patched sources that both read
+# build/: first the layouts, then the sign-off and checks
 signoff: grade-src
 	mkdir -p build
-	$(MAKE) --no-print-directory -j1 signoff-1.2 > build/signoff-1.2.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory -j1 layout-release > build/layout-release.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory -j1 layout-125 > build/layout-125.log 2>&1; grade=$$?; \
+	wait $$base; base=$$?; \
+	echo "make layout-release: exit $$base, make layout-125: exit $$grade"; \
+	test $$base -eq 0 -a $$grade -eq 0
+	$(MAKE) --no-print-directory -j1 signoff-release > build/signoff-release.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory -j1 signoff-125 > build/signoff-125.log 2>&1; grade=$$?; \
 	wait $$base; base=$$?; \
-	echo "make signoff-1.2: exit $$base, make signoff-125: exit $$grade"; \
+	echo "make signoff-release: exit $$base, make signoff-125: exit $$grade"; \
 	test $$base -eq 0 -a $$grade -eq 0
 
 # ---------------------------------------------------------------------------
@@ -220,7 +218,6 @@ clean:
 -include model/model.mk
 -include flow/flow.mk
 -include flow/top.mk
--include flow/eco1.mk
 -include flow/grade.mk
 -include tests/tests.mk
 -include tests/grade.mk

@@ -58,7 +58,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=calib",
-      "+test=stall"
+      "+test=stall",
+      "+test=window_flush,flyback_wide,disable_cross,axi_reset_start,control_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -126,11 +126,6 @@ def frame_starts_from_ready(ready):
 # Angle tracker
 # ---------------------------------------------------------------------------
 
-def signed16(value):
-    value &= 0xFFFF
-    return value - 0x10000 if value & 0x8000 else value
-
-
 class Tracker:
 
     def __init__(self):
@@ -181,14 +176,14 @@ class Tracker:
             self.jumps[cycle + JUMP_DELAY] = sample << 12
         else:
             interval = min(cycle - self.previous_cycle, INTERVAL_MAX)
-            difference = signed16(sample - self.previous_sample)
-            if difference < 0:
+            if sample < self.previous_sample:
                 self.jumps[cycle + JUMP_DELAY] = sample << 12
                 self.reverse_changes[cycle + JUMP_DELAY] = True
             elif self.reverse:
                 self.jumps[cycle + JUMP_DELAY] = sample << 12
                 self.reverse_changes[cycle + JUMP_DELAY] = False
             else:
+                difference = sample - self.previous_sample
                 target = min(sample + difference, SAMPLE_MAX) << 12
                 self.quotient_job = (cycle + JUMP_DELAY, cycle, target, interval)
         self.previous_sample = sample

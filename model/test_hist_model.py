@@ -73,6 +73,28 @@ def test_tracker_reverse_and_cancel():
     assert trace[302] == (910 * 4096, False)
 
 
+def test_tracker_wide_steps():
+    tracker = model.Tracker()
+    samples = {0: 0, 100: 40000, 200: 0, 300: 0, 400: 33000}
+    trace = [tracker.step(samples.get(cycle))[0:2] for cycle in range(440)]
+
+    # 0 to 40000 is a step forward: T = min(80000, 65535) * 4096 from A = 0,
+    # n = 268431360, N = 100, q = 2684313 from cycle 131.
+    assert trace[102] == (0, False)
+    assert trace[131] == (0, False)
+    assert trace[132] == (2684313, False)
+
+    # 40000 to 0 is a step back although it differs by more than 32767: jump
+    # and reverse from 202. The next 0 clears the flag with a jump.
+    assert trace[201][1] is False
+    assert trace[202] == (0, True)
+    assert trace[302] == (0, False)
+
+    # 0 to 33000 is a step forward: n = 65535 * 4096, N = 100, q = 2684313 from 431.
+    assert trace[402] == (0, False)
+    assert trace[432] == (2684313, False)
+
+
 # ---------------------------------------------------------------------------
 # Grid mapper
 # ---------------------------------------------------------------------------

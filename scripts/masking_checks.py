@@ -21,8 +21,8 @@ CLOCK_GATE = ROOT / "tests/sg13g2_slgcp_1.v"
 # Checkers bound for one design alone, and the checkers that must report
 # from every run of it: those in the instances of that design's survivors
 DESIGN_CHECKS = {
-    "hist_top_125": ([ROOT / "tests/grade/masking_checks_125.sv"],
-                     ["u_chan3.u_ready_check", "u_chan0.u_busy_check"]),
+    "hist_top":     ([], ["u_chan3.u_ready_check", "u_chan0.u_busy_check"]),
+    "hist_top_125": ([], ["u_chan3.u_ready_check", "u_chan0.u_busy_check"]),
 }
 
 

@@ -101,6 +101,12 @@ from   = ["scan_in"]
 modes  = ["func"]
 reason = "scan inputs are read only while scan_en is 1; in functional mode no register takes them"
 
+# Write response bit 0
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of BRESP, which would mark EXOKAY or DECERR, is always 0"
+
 # Byte offset of the word-wide registers
 [[allow]]
 what   = "unread_input"

@@ -122,7 +122,9 @@ module hist_tb;
   localparam int     POWER_ON_CYCLES = 5;
 
   string       test_name           = "workload";
+  string       current_test        = "workload";
   longint      cycle               = 0;
+  longint      test_start_cycle    = 0;
   longint      watchdog_cycles     = 200_000;
   int          error_count         = 0;
   int unsigned random_state        = 32'h1234_5678;
@@ -302,6 +304,7 @@ module hist_tb;
     longint next_increment;
     longint numerator;
     longint quotient;
+    bit     backward;
     int     difference;
     longint target;
 
@@ -339,13 +342,14 @@ module hist_tb;
     // A new sample cancels a quotient that has not taken effect
     trk_quotient_pending = 1'b0;
     trk_divide_pending   = 1'b0;
-    difference           = int'($signed(16'(sample - trk_prev_sample)));
-    if (trk_first || difference < 0 || trk_reverse) begin
+    backward             = sample < trk_prev_sample;
+    difference           = sample - trk_prev_sample;
+    if (trk_first || backward || trk_reverse) begin
       trk_jump_pending = 1'b1;
       trk_jump_cycle   = t + 2;
       trk_jump_value   = longint'(sample) << 12;
-      if (!trk_first && (difference < 0) != trk_reverse) begin
-        trk_reverse      = (difference < 0);
+      if (!trk_first && backward != trk_reverse) begin
+        trk_reverse      = backward;
         trk_flag_pending = 1'b1;
         trk_flag_cycle   = t + 2;
         trk_flag_value   = trk_reverse;
@@ -634,8 +638,8 @@ module hist_tb;
     end
   endfunction
 
-  // One model cycle u, with tdc_ready of cycle u + READY_LAG
-  function automatic void sequencer_step(longint u, bit ready_later);
+  // One model cycle u, with tdc_ready of cycles u + READY_LAG and u + READY_LAG + 1
+  function automatic void sequencer_step(longint u, bit ready_later, bit ready_after);
     cycle_info_t info;
     bit          ends_here;
 
@@ -656,14 +660,8 @@ module hist_tb;
     if (!seq_running && ready_later) begin
       start_frame(u, info);
     end else if (seq_running && !ready_later) begin
-      if (disable_cycle >= seq_frame_start && disable_cycle < u) begin
-        if (u - 1 - disable_cycle > 24)
-          fail($sformatf("frame ended in cycle %0d, %0d cycles after the CONTROL write response", u - 1, u - 1 - disable_cycle));
-        end_frame_early(u - 1, "mapping disabled");
-      end else begin
-        fail($sformatf("tdc_ready low in cycle %0d while the frame runs in cycle %0d (specification 4.1, 4.4)", u + READY_LAG, u));
-        end_frame_early(u - 1, "unexpected");
-      end
+      fail($sformatf("tdc_ready low in cycle %0d while the frame runs in cycle %0d (specification 4.1, 4.4)", u + READY_LAG, u));
+      end_frame_early(u - 1, "unexpected");
       seq_running = 1'b0;
     end
 
@@ -686,6 +684,12 @@ module hist_tb;
         if (info.grid > seq_grid_max)
           note($sformatf("reverse flag and a crossing meet in cycle %0d", u));
         end_frame_early(u, "reverse flag");
+        ends_here = 1'b1;
+      end else if (!ready_after && disable_cycle >= seq_frame_start && disable_cycle < u) begin
+        // A disable ends the frame in the last cycle that tdc_ready covers, with no crossing in it
+        if (u - disable_cycle > 24)
+          fail($sformatf("frame ended in cycle %0d, %0d cycles after the CONTROL write response", u, u - disable_cycle));
+        end_frame_early(u, "mapping disabled");
         ends_here = 1'b1;
       end else begin
         crossing(u, info.grid);
@@ -778,6 +782,86 @@ module hist_tb;
   endfunction
 
   // =========================================================================
+  // STATUS stall bit
+  // =========================================================================
+  localparam int STATUS_STALLED = 6;
+  localparam int STREAM_RING    = 8;
+
+  typedef enum int {EDGE_OTHER, EDGE_RISE, EDGE_BEGIN, EDGE_END} stream_edge_t;
+
+  bit           stream_valid_ring [STREAM_RING];
+  bit           stream_ready_ring [STREAM_RING];
+  bit           stream_valid_last  = 1'b0;
+  longint       stream_rise_cycle  = NEVER;
+  bit           axi_edge_parity    = 1'b0;
+  longint       status_reads [2]   = '{0, 0};
+  longint       status_edges [4]   = '{0, 0, 0, 0};
+  stream_edge_t status_edge        = EDGE_OTHER;
+
+  // Probe read, meant to load its response at the edge that ends core cycle probe_cycle
+  stream_edge_t probe_edge         = EDGE_OTHER;
+  bit           probe_armed        = 1'b0;
+  bit           probe_steer        = 1'b0;
+  longint       probe_cycle        = NEVER;
+
+  function automatic string edge_text(stream_edge_t kind);
+    case (kind)
+      EDGE_RISE:  return "m_axis_tvalid rises";
+      EDGE_BEGIN: return "a stall begins";
+      EDGE_END:   return "a stall ends";
+      default:    return "no stall edge";
+    endcase
+  endfunction
+
+  function automatic bit ends_axi_edge(longint c);
+    return (c & 1) == longint'(axi_edge_parity);
+  endfunction
+
+  // Kind of the edge that ends core cycle c
+  function automatic stream_edge_t stream_edge(longint c);
+    bit valid_before;
+    bit ready_before;
+    bit valid_now;
+    bit ready_now;
+    bit valid_after;
+    valid_before = stream_valid_ring[(c - 1) % STREAM_RING];
+    ready_before = stream_ready_ring[(c - 1) % STREAM_RING];
+    valid_now    = stream_valid_ring[c % STREAM_RING];
+    ready_now    = stream_ready_ring[c % STREAM_RING];
+    valid_after  = stream_valid_ring[(c + 1) % STREAM_RING];
+    if (valid_now && !ready_now && !(valid_before && !ready_before))
+      return EDGE_BEGIN;
+    if (valid_now && ready_now && valid_before && !ready_before)
+      return EDGE_END;
+    if (!valid_now && valid_after)
+      return EDGE_RISE;
+    return EDGE_OTHER;
+  endfunction
+
+  // STATUS response loaded at the clk_axi edge that ends core cycle c
+  function automatic void status_loaded(longint c, logic [31:0] data);
+    bit           stalled;
+    stream_edge_t kind;
+    stalled = stream_valid_ring[c % STREAM_RING] && !stream_ready_ring[c % STREAM_RING];
+    kind    = stream_edge(c);
+    status_reads[data[STATUS_STALLED]]++;
+    status_edges[kind]++;
+    status_edge = kind;
+    if (data[STATUS_STALLED] !== stalled)
+      fail($sformatf("STATUS 0x%08h loaded in cycle %0d where %s: bit 6 reads %0b, m_axis_tvalid %0b and m_axis_tready %0b (interface 3)",
+                     data, c, edge_text(kind), data[STATUS_STALLED], stream_valid_ring[c % STREAM_RING],
+                     stream_ready_ring[c % STREAM_RING]));
+    if (probe_armed) begin
+      if (c != probe_cycle || kind != probe_edge)
+        fail($sformatf("probe read loaded in cycle %0d where %s, placed for cycle %0d where %s",
+                       c, edge_text(kind), probe_cycle, edge_text(probe_edge)));
+      probe_armed = 1'b0;
+      probe_steer = 1'b0;
+      probe_cycle = NEVER;
+    end
+  endfunction
+
+  // =========================================================================
   // AXI4-Lite monitor
   // =========================================================================
   longint axi_aw_count   = 0;
@@ -797,6 +881,25 @@ module hist_tb;
   longint last_r_cycle   = NEVER;
   bit     axi_abort      = 1'b0;
   bit     axi_hold_known = 1'b0;
+  bit          axi_r_last_valid = 1'b0;
+  bit          axi_r_last_taken = 1'b0;
+  logic [11:0] read_addresses [$];
+
+  // Edge cycles of each access
+  typedef struct {
+    logic [11:0] address;
+    longint      offered;
+    longint      taken;
+    longint      answered;
+  } access_timing_t;
+
+  access_timing_t read_open [$];
+  access_timing_t write_open [$];
+  access_timing_t read_done [$];
+  access_timing_t write_done [$];
+  access_timing_t window_done [$];
+  longint         ar_offered = NEVER;
+  longint         aw_offered = NEVER;
 
   function automatic void axi_monitor_reset();
     axi_aw_count  = 0;
@@ -807,12 +910,21 @@ module hist_tb;
     axi_b_stalled = 1'b0;
     axi_r_stalled = 1'b0;
     axi_hold_known = 1'b0;
+    axi_r_last_valid = 1'b0;
+    axi_r_last_taken = 1'b0;
+    read_addresses.delete();
+    read_open.delete();
+    write_open.delete();
+    ar_offered = NEVER;
+    aw_offered = NEVER;
   endfunction
 
   // Values just before a clk_axi rising edge
   function automatic void axi_monitor();
-    longint writes_open;
-    longint reads_open;
+    longint         writes_open;
+    longint         reads_open;
+    logic [11:0]    read_address;
+    access_timing_t timing;
     writes_open = min_of(axi_aw_count, axi_w_count) - axi_b_count;
     reads_open  = axi_ar_count - axi_r_count;
 
@@ -833,9 +945,22 @@ module hist_tb;
     if (axi_hold_known && !s_axil_rvalid && (s_axil_rresp != axi_r_last_resp || s_axil_rdata != axi_r_last_data))
       fail("s_axil_rdata or rresp changed while s_axil_rvalid is low (interface 3)");
 
+    // Response loaded at the last clk_axi edge, which ended core cycle cycle - 2
+    if (s_axil_rvalid && (!axi_r_last_valid || axi_r_last_taken) && read_addresses.size() > 0) begin
+      read_address = read_addresses.pop_front();
+      if (read_address == REG_STATUS && s_axil_rresp == RESP_OKAY)
+        status_loaded(cycle - 2, s_axil_rdata);
+    end
+
+    if (s_axil_awvalid && aw_offered == NEVER)
+      aw_offered = cycle;
+    if (s_axil_arvalid && ar_offered == NEVER)
+      ar_offered = cycle;
     if (s_axil_awvalid && s_axil_awready) begin
       axi_aw_count++;
       last_aw_cycle = cycle;
+      write_open.push_back(access_timing_t'{s_axil_awaddr, aw_offered, cycle, NEVER});
+      aw_offered = NEVER;
     end
     if (s_axil_wvalid && s_axil_wready) begin
       axi_w_count++;
@@ -844,14 +969,43 @@ module hist_tb;
     if (s_axil_arvalid && s_axil_arready) begin
       axi_ar_count++;
       last_ar_cycle = cycle;
+      read_addresses.push_back(s_axil_araddr);
+      read_open.push_back(access_timing_t'{s_axil_araddr, ar_offered, cycle, NEVER});
+      ar_offered = NEVER;
+      // A read taken at the coming edge loads its response at the clk_axi
+      // edge after it, which ends core cycle cycle + 2, when no response waits.
+      if (probe_armed && probe_steer && s_axil_araddr == REG_STATUS)
+        probe_cycle = cycle + 2;
     end
     if (s_axil_bvalid && s_axil_bready) begin
       axi_b_count++;
       last_b_cycle = cycle;
+      if (write_open.size() > 0) begin
+        timing          = write_open.pop_front();
+        timing.answered = cycle;
+        write_done.push_back(timing);
+        if (write_done.size() > 16)
+          void'(write_done.pop_front());
+        if (timing.address == REG_CAL_DATA)
+          window_done.push_back(timing);
+        if (window_done.size() > 16)
+          void'(window_done.pop_front());
+      end
     end
     if (s_axil_rvalid && s_axil_rready) begin
       axi_r_count++;
       last_r_cycle = cycle;
+      if (read_open.size() > 0) begin
+        timing          = read_open.pop_front();
+        timing.answered = cycle;
+        read_done.push_back(timing);
+        if (read_done.size() > 16)
+          void'(read_done.pop_front());
+        if (timing.address == REG_CAL_DATA)
+          window_done.push_back(timing);
+        if (window_done.size() > 16)
+          void'(window_done.pop_front());
+      end
     end
     axi_b_stalled   = s_axil_bvalid && !s_axil_bready;
     axi_r_stalled   = s_axil_rvalid && !s_axil_rready;
@@ -859,6 +1013,8 @@ module hist_tb;
     axi_r_last_resp = s_axil_rresp;
     axi_r_last_data = s_axil_rdata;
     axi_hold_known  = 1'b1;
+    axi_r_last_valid = s_axil_rvalid;
+    axi_r_last_taken = s_axil_rvalid && s_axil_rready;
   endfunction
 
   // =========================================================================
@@ -869,6 +1025,8 @@ module hist_tb;
   longint phase_resume      = NEVER;
   longint pause_cycle       = NEVER;
   bit     accepted_last [4];
+  bit     ready_last        = 1'b0;
+  bit     tdc_ready_ring [RING];
 
   function automatic int photon_range(int lane);
     int pick;
@@ -898,7 +1056,6 @@ module hist_tb;
 
   function automatic void drive_encoder();
     int sample;
-    int difference;
     if (move_active) begin
       move_elapsed++;
       if (move_elapsed >= move_cycles) begin
@@ -926,8 +1083,7 @@ module hist_tb;
     next_sample_cycle = cycle + encoder_period + random_below(2 * encoder_jitter + 1) - encoder_jitter;
 
     // The cycle in which a reverse sample ends a frame is kept free of photons
-    difference = int'($signed(16'(sample - trk_prev_sample)));
-    if (auto_flyback_pause && !trk_first && difference < 0 && !trk_reverse)
+    if (auto_flyback_pause && !trk_first && sample < trk_prev_sample && !trk_reverse)
       pause_cycle = cycle + 2;
   endfunction
 
@@ -952,6 +1108,9 @@ module hist_tb;
       1:       m_axis_tready = 1'b0;
       default: m_axis_tready = (random_below(100) < ready_percent);
     endcase
+    // Steered probe: low then high makes the load edge end a stall, high then low begin one
+    if (probe_steer && probe_cycle != NEVER && cycle >= probe_cycle - 1 && cycle <= probe_cycle)
+      m_axis_tready = (cycle == probe_cycle) == (probe_edge == EDGE_END);
     if (!m_axis_tready)
       tready_low_cycle = cycle;
   endfunction
@@ -993,8 +1152,8 @@ module hist_tb;
     bit          core_settled;
 
     cycle++;
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    if (cycle - test_start_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", current_test, watchdog_cycles));
       finish_bench();
     end
     if (error_count >= 8)
@@ -1057,8 +1216,10 @@ module hist_tb;
       if (core_port_reset && ready_now)
         fail("tdc_ready high during core reset (specification 6)");
     end
-    if (!core_port_reset && cycle - READY_LAG >= core_reset_end)
-      sequencer_step(cycle - READY_LAG, ready_now);
+    if (!core_port_reset && cycle - READY_LAG - 1 >= core_reset_end)
+      sequencer_step(cycle - READY_LAG - 1, ready_last, ready_now);
+    tdc_ready_ring[cycle % RING] = ready_now;
+    ready_last                   = ready_now;
     if (ready_now && !core_port_reset) begin
       if (first_ready_cycle == NEVER)
         first_ready_cycle = cycle;
@@ -1088,6 +1249,11 @@ module hist_tb;
     stream_was_stalled = tvalid_now && !m_axis_tready;
     stream_last_data   = tdata_now;
     stream_last_tlast  = tlast_now;
+    stream_valid_ring[cycle % STREAM_RING] = tvalid_now;
+    stream_ready_ring[cycle % STREAM_RING] = m_axis_tready;
+    if (tvalid_now && !stream_valid_last)
+      stream_rise_cycle = cycle;
+    stream_valid_last = tvalid_now;
 
     // s_axil_phase: toggles every cycle, held low in AXI reset
     if (axi_port_reset) begin
@@ -1101,6 +1267,8 @@ module hist_tb;
         fail("s_axil_phase did not start after the AXI reset (specification 6)");
       if (phase_resume != NEVER && cycle > phase_resume && phase_now == phase_last)
         fail($sformatf("s_axil_phase did not toggle (%0d twice)", phase_now));
+      if (phase_resume != NEVER)
+        axi_edge_parity = (cycle & 1) == longint'(phase_now);
     end
     phase_last = phase_now;
 
@@ -1189,7 +1357,7 @@ module hist_tb;
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
-                          output logic [1:0] response, output bit done);
+                          output logic [1:0] response, output bit done, input bit present_now = 1'b0);
     bit     address_done;
     int     delay;
     longint start;
@@ -1198,7 +1366,8 @@ module hist_tb;
     data         = 'x;
     address_done = 1'b0;
     delay        = axi_response_delay;
-    axi_wait_drive();
+    if (!present_now)
+      axi_wait_drive();
     if (axi_abort)
       return;
     start          = cycle;
@@ -1343,16 +1512,36 @@ module hist_tb;
 
   // STATUS while the core is quiet: partitions ready and idle
   task automatic check_status_idle();
-    reg_check(REG_STATUS, 32'h14, 32'h3F, "STATUS idle");
+    reg_check(REG_STATUS, 32'h14, 32'h7F, "STATUS idle");
   endtask
 
   task automatic check_status_running();
-    reg_check(REG_STATUS, 32'h05, 32'h3D, "STATUS running");
+    reg_check(REG_STATUS, 32'h05, 32'h7D, "STATUS running");
   endtask
 
   // =========================================================================
   // Calibration window
   // =========================================================================
+  // Window response edge after a lone request
+  localparam int WINDOW_EDGES = 3;
+
+  // Latest window access
+  function automatic longint window_latency();
+    if (window_done.size() == 0)
+      return NEVER;
+    return window_done[$].answered - window_done[$].taken;
+  endfunction
+
+  function automatic void window_latency_check(string what);
+    longint latency;
+    latency = window_latency();
+    if (latency == NEVER)
+      fail($sformatf("%s: no answered window access", what));
+    else if (latency != 2 * (WINDOW_EDGES + 1))
+      fail($sformatf("%s answered %0d cycles after its request, not loaded at the third clk_axi edge (interface 3)",
+                     what, latency));
+  endfunction
+
   task automatic cal_write(logic [31:0] data, logic [3:0] strobe, logic [1:0] expect_response = RESP_OKAY);
     logic [1:0]  response;
     bit          done;
@@ -1596,7 +1785,7 @@ module hist_tb;
     // Readout busy while a closed column drains
     while (cycle > seq_last_close + READY_LAG + 40)
       @(negedge clk);
-    reg_check(REG_STATUS, 32'h07, 32'h3F, "STATUS draining");
+    reg_check(REG_STATUS, 32'h07, 32'h7F, "STATUS draining");
     wait_until_stopped(20_000);
     wait_until_quiet(2000);
     $display("FIGURE sustained_end_ns %0d", longint'($realtime));
@@ -1931,6 +2120,9 @@ module hist_tb;
     bit          status_done;
     logic [31:0] status;
     logic [7:0]  cal_addr_before;
+    int          cancelled;
+    int          served;
+    logic [7:0]  probe_entry;
     int          columns;
     columns = 12;
     watchdog_cycles = 110_000;
@@ -1991,33 +2183,75 @@ module hist_tb;
     sweep(columns, 64, 600);
     wait_until_stopped(12_000);
 
-    // Window access held while the readout flushes, cancelled by a core reset
+    // Window write served while the readout flushes
     enable_mapping(1'b0);
-    cal_addr_before = reg_cal_addr;
+    probe_entry = reg_cal_addr;
     status_done = 1'b0;
     fork
+      cal_write(32'h1234_5678, 4'hF);
       begin
-        axi_write(REG_CAL_DATA, 32'h1234_5678, 4'hF, response, done);
-      end
-      begin
-        wait_cycles(30);
+        wait_cycles(2);
         axi_read(REG_STATUS, status, response, status_done);
       end
-      begin
-        wait_cycles(150);
-        if (done)
-          fail("window write answered while the readout flushes (specification 7)");
-        core_reset_pulse(20);
-      end
     join
-    if (!done)
-      fail("window write pending across a core reset never answered");
-    else if (response != RESP_SLVERR)
-      fail($sformatf("window write cancelled by a core reset answered %0d, expected SLVERR (specification 7)", response));
+    window_latency_check("window write while the readout flushes");
+    if (!status_done)
+      fail("STATUS read beside a window write lost");
+    else if (status[STATUS_IDLE] || status[STATUS_RUNNING])
+      fail($sformatf("STATUS 0x%08h beside the window write, where the readout should still flush", status));
     if (status_done && last_r_cycle < last_b_cycle && !status[STATUS_CAL_PENDING])
       fail($sformatf("STATUS 0x%08h without calibration access pending while the write waits", status));
-    wait_cycles(4);
-    reg_check(REG_CAL_ADDR, {24'd0, cal_addr_before}, 32'hFFFF_FFFF, "CAL_ADDR after cancelled access");
+
+    // Core reset stepped across a window write
+    cancelled = 0;
+    served    = 0;
+    for (int step = 0; step < 6; step++) begin
+      longint      write_count;
+      logic [31:0] value;
+      logic [31:0] entry;
+      value           = random_word();
+      reg_write(REG_CAL_ADDR, probe_entry);
+      cal_addr_before = reg_cal_addr;
+      write_count     = axi_w_count;
+      fork
+        axi_write(REG_CAL_DATA, value, 4'hF, response, done);
+        begin
+          while (axi_w_count == write_count)
+            @(negedge clk);
+          wait_cycles(step);
+          core_reset_pulse(6);
+        end
+      join
+      if (!done) begin
+        fail($sformatf("window write beside a core reset (step %0d) never answered", step));
+      end else if (response == RESP_OKAY) begin
+        cal_table[reg_cal_addr] = value;
+        cal_known[reg_cal_addr] = 1'b1;
+        reg_cal_addr++;
+        served++;
+      end else if (response == RESP_SLVERR) begin
+        cancelled++;
+      end
+      note($sformatf("window write with a core reset %0d cycles after its data answered %0d", step, response));
+      wait_cycles(4);
+      reg_check(REG_CAL_ADDR, {24'd0, reg_cal_addr}, 32'hFFFF_FFFF, "CAL_ADDR after a window write beside a core reset");
+      if (done && response == RESP_SLVERR) begin
+        reg_write(REG_CAL_ADDR, cal_addr_before);
+        axi_read(REG_CAL_DATA, entry, response, done);
+        if (done && response == RESP_OKAY)
+          reg_cal_addr++;
+        if (!done || response != RESP_OKAY)
+          fail("window read after a cancelled write not answered OKAY");
+        else if (cal_known[cal_addr_before] && entry != cal_table[cal_addr_before])
+          note($sformatf("entry %0d reads 0x%08h after a cancelled write of 0x%08h (step %0d), was 0x%08h",
+                         cal_addr_before, entry, value, step, cal_table[cal_addr_before]));
+        cal_table[cal_addr_before] = entry;
+        cal_known[cal_addr_before] = 1'b1;
+      end
+    end
+    if (cancelled == 0 || served == 0)
+      fail($sformatf("stepped core reset left %0d window writes served and %0d cancelled, expected some of each",
+                     served, cancelled));
     wait_sweep();
     check_calibration(TABLE_FIRST, TABLE_FIRST + 4);
     check_counters();
@@ -2355,10 +2589,754 @@ module hist_tb;
   endtask
 
   // =========================================================================
+  // Stream stall bit
+  // =========================================================================
+  task automatic status_expect(bit stalled, string what, bit present_now = 1'b0);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    axi_read(REG_STATUS, data, response, done, present_now);
+    if (!done || response != RESP_OKAY)
+      fail($sformatf("STATUS read %s not answered OKAY", what));
+    else if (data[STATUS_STALLED] != stalled)
+      fail($sformatf("STATUS 0x%08h %s, expected bit 6 at %0d (interface 3)", data, what, stalled));
+  endtask
+
+  // Read presented at negedge load_cycle - 3, taken at the next clk_axi edge
+  task automatic status_read_at(longint load_cycle, output logic [31:0] data, output bit done);
+    logic [1:0] response;
+    done = 1'b0;
+    if (!ends_axi_edge(load_cycle)) begin
+      fail($sformatf("probe planned for cycle %0d, which does not end with a clk_axi edge", load_cycle));
+      return;
+    end
+    do
+      @(posedge clk);
+    while (cycle < load_cycle - 4);
+    if (cycle != load_cycle - 4) begin
+      fail($sformatf("probe for cycle %0d planned too late", load_cycle));
+      return;
+    end
+    @(negedge clk);
+    axi_read(REG_STATUS, data, response, done, 1'b1);
+  endtask
+
+  // Read loaded at an edge of the given kind. Without load_cycle the bench
+  // steers m_axis_tready around the edge that the read lands on.
+  task automatic status_probe(stream_edge_t kind, longint load_cycle = NEVER);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    probe_edge  = kind;
+    probe_steer = (load_cycle == NEVER);
+    probe_cycle = load_cycle;
+    probe_armed = 1'b1;
+    if (probe_steer)
+      axi_read(REG_STATUS, data, response, done);
+    else
+      status_read_at(load_cycle, data, done);
+    if (!done || probe_armed) begin
+      fail($sformatf("probe read where %s lost", edge_text(kind)));
+      probe_armed = 1'b0;
+      probe_steer = 1'b0;
+      probe_cycle = NEVER;
+    end else if (status_edge == kind && data[STATUS_STALLED] != (kind == EDGE_BEGIN)) begin
+      fail($sformatf("STATUS 0x%08h read where %s, expected bit 6 at %0d (interface 5)", data, edge_text(kind),
+                     kind == EDGE_BEGIN));
+    end else begin
+      note($sformatf("STATUS 0x%08h read where %s", data, edge_text(status_edge)));
+    end
+  endtask
+
+  // Reads in a stall: plain, where it ends and where it begins again
+  task automatic stall_edges();
+    while (!m_axis_tvalid)
+      @(negedge clk);
+    status_expect(1'b1, "with a record waiting");
+    status_probe(EDGE_END);
+    status_probe(EDGE_BEGIN);
+    status_expect(1'b1, "with a record waiting after the probes");
+  endtask
+
+  task automatic stream_drain();
+    ready_mode = 0;
+    while (expected.size() > 0 || m_axis_tvalid)
+      @(negedge clk);
+    ready_mode = 1;
+    wait_cycles(4);
+    status_expect(1'b0, "with the stream drained");
+  endtask
+
+  // STATUS bit 6 at the edges of a stall and across each reset alone
+  task automatic test_stall();
+    int     columns;
+    longint close_cycle;
+    longint rise_latency;
+    longint rise_cycle;
+    bit     rise_read;
+    bit     after_rise_read;
+    columns = 10;
+    watchdog_cycles = 12_000;
+    photons_realistic();
+    mirror_position = park_angle();
+    bench_start();
+    encoder_on = 1'b1;
+    configure(columns, 64, 24'd20000, COEF_PULSE);
+    load_calibration(64, columns);
+    wait_sweep();
+
+    // Receiver not ready, nothing to send
+    ready_mode = 1;
+    wait_cycles(4);
+    check_status_idle();
+    enable_mapping(1'b1);
+    wait_until_running(3000);
+    sweep(columns, 64, 600);
+
+    // First column: latency from its close to its first record on an idle stream
+    while (expected.size() == 0)
+      @(negedge clk);
+    close_cycle = expected[0].close_cycle;
+    while (stream_rise_cycle < close_cycle)
+      @(negedge clk);
+    rise_latency = stream_rise_cycle - close_cycle;
+    note($sformatf("first record %0d cycles after the close", rise_latency));
+    stall_edges();
+    stream_drain();
+
+    // Later columns: the first record is expected the same latency after the
+    // close, and the read goes to the edge that raises m_axis_tvalid or to the
+    // next one, which begins the stall, whichever is a clk_axi edge.
+    rise_read       = 1'b0;
+    after_rise_read = 1'b0;
+    while (!(rise_read && after_rise_read)) begin
+      while (!(expected.size() > 0 && expected[0].close_cycle > close_cycle) && seq_running)
+        @(negedge clk);
+      if (expected.size() == 0) begin
+        fail("frame ended before reads met both edges of a record's arrival");
+        break;
+      end
+      close_cycle = expected[0].close_cycle;
+      rise_cycle  = close_cycle + rise_latency;
+      if (ends_axi_edge(rise_cycle - 1)) begin
+        status_probe(EDGE_RISE, rise_cycle - 1);
+        rise_read = 1'b1;
+      end else begin
+        status_probe(EDGE_BEGIN, rise_cycle);
+        after_rise_read = 1'b1;
+      end
+      stall_edges();
+      if (!(rise_read && after_rise_read))
+        stream_drain();
+    end
+
+    // AXI reset alone in the stall: the first read samples the stream
+    axi_reset_hold = 1'b1;
+    wait_cycles(12);
+    reset_axi_registers();
+    axi_reset_hold = 1'b0;
+    do
+      @(posedge clk);
+    while (axi_port_reset);
+    @(negedge clk);
+    status_expect(1'b1, "in the first read after an AXI reset, record waiting", 1'b1);
+
+    // Core reset in the stall: the stream is idle until records wait again
+    status_expect(1'b1, "with a record waiting before a core reset");
+    core_reset_hold = 1'b1;
+    wait_cycles(6);
+    reg_check(REG_STATUS, 32'h8, 32'hFFFF_FFFF, "STATUS in core reset");
+    core_reset_hold = 1'b0;
+    do
+      @(posedge clk);
+    while (core_port_reset);
+    @(negedge clk);
+    if (s_axil_phase)
+      @(negedge clk);
+    status_expect(1'b0, "in the first read after a core reset", 1'b1);
+    wait_sweep();
+    status_expect(1'b0, "after the reset sweep");
+    ready_mode = 0;
+
+    note($sformatf("STATUS bit 6 read %0d times as 0 and %0d times as 1; reads where m_axis_tvalid rises %0d, stalls begin %0d, stalls end %0d",
+                   status_reads[0], status_reads[1], status_edges[EDGE_RISE], status_edges[EDGE_BEGIN], status_edges[EDGE_END]));
+    if (status_reads[0] == 0 || status_reads[1] == 0)
+      fail("STATUS bit 6 did not read both values");
+    if (status_edges[EDGE_RISE] == 0 || status_edges[EDGE_BEGIN] == 0 || status_edges[EDGE_END] == 0)
+      fail("STATUS reads did not meet every stall edge");
+  endtask
+
+  // =========================================================================
+  // Register port with the stream held after a frame
+  // =========================================================================
+  // Latest answered access to an address
+  function automatic access_timing_t answered_access(bit write, logic [11:0] address);
+    access_timing_t none;
+    none = access_timing_t'{address, NEVER, NEVER, NEVER};
+    if (write) begin
+      for (int i = write_done.size() - 1; i >= 0; i--)
+        if (write_done[i].address == address)
+          return write_done[i];
+    end else begin
+      for (int i = read_done.size() - 1; i >= 0; i--)
+        if (read_done[i].address == address)
+          return read_done[i];
+    end
+    return none;
+  endfunction
+
+  // A register access behind a window access has its address taken at the first edge, or
+  // at the edge after the window response, and its response loaded at the next edge.
+  function automatic void register_behind_window(bit write, logic [11:0] address, string what);
+    access_timing_t window;
+    access_timing_t access;
+    window = answered_access(write, REG_CAL_DATA);
+    access = answered_access(write, address);
+    if (access.answered == NEVER || window.answered == NEVER || access.taken < window.taken) begin
+      fail($sformatf("%s: no answer behind the window access", what));
+      return;
+    end
+    if (access.taken != access.offered && access.taken > window.answered + 2)
+      fail($sformatf("%s offered in cycle %0d and taken in cycle %0d, after the window answer in cycle %0d",
+                     what, access.offered, access.taken, window.answered));
+    if (access.answered != access.taken + 4)
+      fail($sformatf("%s taken in cycle %0d and answered in cycle %0d, not loaded at the next clk_axi edge (interface 3)",
+                     what, access.taken, access.answered));
+  endfunction
+
+  // Stream held for two accesses
+  task automatic hold_stream_for(ref bit [1:0] done, input longint cycles, input string what);
+    longint limit;
+    limit = cycle + cycles;
+    while (done != 2'b11 && cycle < limit)
+      @(negedge clk);
+    if (done != 2'b11) begin
+      fail($sformatf("%s not answered within %0d cycles while m_axis_tready is held low", what, cycles));
+      ready_mode = 0;
+    end
+  endtask
+
+  // Both accesses of a pair come from one thread, so that they share the channel's
+  // handshakes without a race. The second is offered gap cycles after the first.
+  task automatic axi_read_pair(input logic [1:0][11:0] address, input int gap, output logic [1:0][31:0] data,
+                               output logic [1:0][1:0] response, output bit [1:0] done);
+    int     offered;
+    int     taken;
+    int     answered;
+    longint start;
+    done     = '0;
+    response = 'x;
+    data     = 'x;
+    offered  = 1;
+    taken    = 0;
+    answered = 0;
+    axi_wait_drive();
+    if (axi_abort)
+      return;
+    start          = cycle;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr  = address[0];
+    s_axil_rready  = 1'b1;
+    forever begin
+      axi_wait_edge();
+      if (axi_abort)
+        break;
+      if (s_axil_arvalid && s_axil_arready)
+        taken++;
+      if (s_axil_rvalid && s_axil_rready) begin
+        if (answered >= taken)
+          fail("read response before the read was accepted");
+        data[answered]     = s_axil_rdata;
+        response[answered] = s_axil_rresp;
+        done[answered]     = 1'b1;
+        answered++;
+      end
+      if (cycle - start > axi_timeout_cycles) begin
+        fail($sformatf("AXI reads of 0x%03h and 0x%03h not answered within %0d cycles", address[0], address[1],
+                       axi_timeout_cycles));
+        break;
+      end
+      @(negedge clk);
+      if (axi_abort || answered == 2)
+        break;
+      if (offered == 1 && taken == 1 && cycle - start >= gap) begin
+        s_axil_araddr = address[1];
+        offered       = 2;
+      end
+      s_axil_arvalid = offered > taken;
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready  = 1'b0;
+  endtask
+
+  // Two writes on one channel
+  task automatic axi_write_pair(input logic [1:0][11:0] address, input logic [1:0][31:0] data, input int gap,
+                                output logic [1:0][1:0] response, output bit [1:0] done);
+    int     offered;
+    int     address_taken;
+    int     data_taken;
+    int     answered;
+    longint start;
+    done          = '0;
+    response      = 'x;
+    offered       = 1;
+    address_taken = 0;
+    data_taken    = 0;
+    answered      = 0;
+    axi_wait_drive();
+    if (axi_abort)
+      return;
+    start          = cycle;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr  = address[0];
+    s_axil_wvalid  = 1'b1;
+    s_axil_wdata   = data[0];
+    s_axil_wstrb   = 4'hF;
+    s_axil_bready  = 1'b1;
+    forever begin
+      axi_wait_edge();
+      if (axi_abort)
+        break;
+      if (s_axil_awvalid && s_axil_awready)
+        address_taken++;
+      if (s_axil_wvalid && s_axil_wready)
+        data_taken++;
+      if (s_axil_bvalid && s_axil_bready) begin
+        if (answered >= min_of(address_taken, data_taken))
+          fail("write response before the write was accepted");
+        response[answered] = s_axil_bresp;
+        done[answered]     = 1'b1;
+        answered++;
+      end
+      if (cycle - start > axi_timeout_cycles) begin
+        fail($sformatf("AXI writes to 0x%03h and 0x%03h not answered within %0d cycles", address[0], address[1],
+                       axi_timeout_cycles));
+        break;
+      end
+      @(negedge clk);
+      if (axi_abort || answered == 2)
+        break;
+      if (offered == 1 && address_taken == 1 && data_taken == 1 && cycle - start >= gap) begin
+        s_axil_awaddr = address[1];
+        s_axil_wdata  = data[1];
+        offered       = 2;
+      end
+      s_axil_awvalid = offered > address_taken;
+      s_axil_wvalid  = offered > data_taken;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_bready  = 1'b0;
+  endtask
+
+  // Window and register accesses behind a held stream
+  task automatic test_window_flush();
+    int                columns;
+    logic [1:0][31:0]  data;
+    logic [1:0][1:0]   response;
+    bit [1:0]          done;
+    logic [7:0]        entry;
+    columns = 2;
+    watchdog_cycles = 12_000;
+    photons_realistic();
+    mirror_position = park_angle();
+    bench_start();
+    encoder_on = 1'b1;
+    configure(columns, 64, 24'd100, COEF_PULSE);
+    load_calibration(64, columns);
+    wait_sweep();
+
+    // Receiver not ready from the frame start
+    ready_mode = 1;
+    enable_mapping(1'b1);
+    wait_until_running(3000);
+    sweep(columns, 64, 300);
+    wait_until_stopped(4000);
+    while (cycle < seq_last_close + CLOSE_LATENCY + 10)
+      @(negedge clk);
+    if (expected.size() == 0)
+      fail("no record waits in the top after the frame");
+    reg_check(REG_STATUS, 32'h46, 32'h7F, "STATUS with the stream held after the frame");
+
+    // Window read, STATUS read behind it
+    entry = TABLE_FIRST + 1;
+    reg_write(REG_CAL_ADDR, entry);
+    fork
+      axi_read_pair({REG_STATUS, REG_CAL_DATA}, 20, data, response, done);
+      hold_stream_for(done, 400, "window read and STATUS read");
+    join
+    if (!done[0] || response[0] != RESP_OKAY) begin
+      fail($sformatf("window read with the stream held answered %0d, expected OKAY (specification 7)", response[0]));
+    end else begin
+      reg_cal_addr++;
+      if (data[0] != cal_table[entry])
+        fail($sformatf("calibration entry %0d reads 0x%08h, expected 0x%08h", entry, data[0], cal_table[entry]));
+      window_latency_check("window read with the stream held");
+    end
+    if (!done[1] || response[1] != RESP_OKAY)
+      fail("STATUS read behind the window read not answered OKAY");
+    else if ((data[1] & 32'h5F) != 32'h46)
+      fail($sformatf("STATUS 0x%08h behind the window read, expected 0x46 apart from bit 5", data[1]));
+    register_behind_window(1'b0, REG_STATUS, "STATUS read");
+
+    // Window write, THRESHOLD write behind it
+    if (ready_mode == 1) begin
+      data[0] = random_word();
+      data[1] = 32'd120;
+      entry   = reg_cal_addr;
+      fork
+        axi_write_pair({REG_THRESHOLD, REG_CAL_DATA}, data, 20, response, done);
+        hold_stream_for(done, 400, "window write and THRESHOLD write");
+      join
+      if (!done[0] || response[0] != RESP_OKAY) begin
+        fail($sformatf("window write with the stream held answered %0d, expected OKAY (specification 7)", response[0]));
+      end else begin
+        cal_table[entry] = data[0];
+        cal_known[entry] = 1'b1;
+        reg_cal_addr++;
+        window_latency_check("window write with the stream held");
+      end
+      if (!done[1] || response[1] != RESP_OKAY)
+        fail("THRESHOLD write behind the window write not answered OKAY");
+      else
+        note_register_write(REG_THRESHOLD, data[1]);
+      register_behind_window(1'b1, REG_THRESHOLD, "THRESHOLD write");
+    end
+
+    // CAL_ADDR write behind a window read
+    if (ready_mode == 1) begin
+      logic [31:0] read_data;
+      logic [1:0]  read_response;
+      logic [1:0]  write_response;
+      bit          read_done;
+      bit          write_done;
+      entry = reg_cal_addr;
+      fork
+        axi_read(REG_CAL_DATA, read_data, read_response, read_done);
+        begin
+          wait_cycles(2);
+          axi_write(REG_CAL_ADDR, TABLE_FIRST, 4'hF, write_response, write_done);
+        end
+      join
+      if (!read_done || read_response != RESP_OKAY || !write_done || write_response != RESP_OKAY)
+        fail("window read and CAL_ADDR write with the stream held not answered OKAY");
+      else if (last_b_cycle < last_r_cycle)
+        fail("CAL_ADDR write answered ahead of the window read that it waits for (interface 5)");
+      else if (cal_known[entry] && read_data != cal_table[entry])
+        fail($sformatf("window read beside a CAL_ADDR write returned 0x%08h, expected entry %0d 0x%08h (interface 5)",
+                       read_data, entry, cal_table[entry]));
+      reg_cal_addr = TABLE_FIRST;
+      reg_check(REG_CAL_ADDR, TABLE_FIRST, 32'hFFFF_FFFF, "CAL_ADDR after a write beside a window read");
+      if (ready_mode != 1 || !m_axis_tvalid)
+        fail("stream no longer held after the window accesses");
+    end
+
+    // Stream released
+    ready_mode = 0;
+    wait_until_quiet(2000);
+    check_configuration();
+    check_counters();
+    check_calibration(TABLE_FIRST, TABLE_FIRST + 2);
+    check_status_idle();
+  endtask
+
+  // =========================================================================
+  // Flybacks of 32768 counts or more
+  // =========================================================================
+  // Table of 64 counts a column
+  task automatic load_linear_table(int last);
+    reg_write(REG_CAL_ADDR, 0);
+    for (int e = 0; e <= last; e++)
+      cal_write({18'(e * 1024), 14'd256}, 4'hF);
+  endtask
+
+  // Mirror jump and its first sample
+  task automatic mirror_jump(real angle, output longint sample_cycle);
+    longint start;
+    start = cycle;
+    mirror_start(angle, 1, 0);
+    while (!(trk_prev_cycle > start && trk_prev_sample == $rtoi(angle + 0.5)))
+      @(negedge clk);
+    sample_cycle = trk_prev_cycle;
+  endtask
+
+  // Frame end at a flyback
+  task automatic check_flyback_end(longint sample_cycle);
+    longint end_cycle;
+    end_cycle = sample_cycle + 2;
+    while (cycle <= end_cycle + READY_LAG + 2)
+      @(negedge clk);
+    if (!tdc_ready_ring[(end_cycle + READY_LAG) % RING] || tdc_ready_ring[(end_cycle + READY_LAG + 1) % RING])
+      fail($sformatf("frame did not end in cycle %0d by the flyback sample of cycle %0d: tdc_ready %0b then %0b (specification 4.2, 4.4)",
+                     end_cycle, sample_cycle, tdc_ready_ring[(end_cycle + READY_LAG) % RING],
+                     tdc_ready_ring[(end_cycle + READY_LAG + 1) % RING]));
+  endtask
+
+  // Sweeps to 40000 and back to 0
+  task automatic test_flyback_wide();
+    longint sample_cycle;
+    watchdog_cycles = 15_000;
+    photons_realistic();
+    mirror_position = 0.0;
+    bench_start();
+    encoder_on = 1'b1;
+    configure(6, 64, 24'd100, COEF_PULSE);
+    load_linear_table(180);
+    wait_sweep();
+    enable_mapping(1'b1);
+    wait_until_running(3000);
+    for (int i = 0; i < 2; i++) begin
+      mirror_start(40000.0, 8 * encoder_period, 0);
+      mirror_wait();
+      if (i == 1)
+        photon_pause = 1'b1;
+      mirror_jump(0.0, sample_cycle);
+      check_flyback_end(sample_cycle);
+      wait_until_running(2500);
+    end
+    wait_cycles(10);
+    check_counters();
+    if (exp_frames != 3)
+      fail($sformatf("%0d frames, expected 3", exp_frames));
+  endtask
+
+  // =========================================================================
+  // Disable in the cycle of a due crossing
+  // =========================================================================
+  task automatic test_disable_cross();
+    int             columns;
+    int             width;
+    int             grid_max;
+    longint         close_cycle;
+    longint         crossing_cycle;
+    longint         write_latency;
+    bit             found;
+    logic [1:0]     response;
+    bit             done;
+    access_timing_t enable_write;
+    columns = 12;
+    width   = 61;
+    watchdog_cycles = 15_000;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_source(lane, 100, 1024);
+      lane_add_return(lane, 178, 79, 1000);
+    end
+    mirror_position = park_angle();
+    bench_start();
+    encoder_on = 1'b1;
+    configure(columns, width, 24'd0, COEF_PULSE);
+    load_calibration(width, columns);
+    wait_sweep();
+    enable_mapping(1'b1);
+    enable_write  = answered_access(1'b1, REG_CONTROL);
+    write_latency = enable_write.answered - enable_write.offered;
+    wait_until_running(3000);
+
+    // A disable acts only in a cycle that ends with a clk_axi edge, so the mirror first
+    // crosses at its own pace until a close falls in such a cycle.
+    sweep(columns, width, 640);
+    found       = 1'b0;
+    close_cycle = seq_last_close;
+    for (int attempt = 0; attempt < 8 && !found; attempt++) begin
+      while (seq_last_close == close_cycle && seq_running)
+        @(negedge clk);
+      close_cycle = seq_last_close;
+      found       = seq_running && ends_axi_edge(close_cycle) && seq_grid_max >= 2 && seq_grid_max + 1 <= columns - 1;
+    end
+    if (!found) begin
+      fail("no close fell in a cycle that ends with a clk_axi edge");
+      return;
+    end
+    grid_max       = seq_grid_max;
+    crossing_cycle = close_cycle + CLOSE_SPACING;
+    note($sformatf("close in cycle %0d at g_max %0d, crossing due in cycle %0d", close_cycle, grid_max, crossing_cycle));
+
+    // Mirror ahead of the close spacing
+    mirror_start(real'(FIELD_ORIGIN) + (real'(grid_max) + 1.3) * real'(width), 300, 0);
+
+    // CONTROL = 0 with its write response in the cycle two ahead of the crossing. The
+    // address is offered in the cycle after it is driven, which follows a clk_axi edge.
+    do
+      @(posedge clk);
+    while (cycle < crossing_cycle - 4 - write_latency);
+    @(negedge clk);
+    axi_write(REG_CONTROL, 32'h0, 4'hF, response, done, 1'b1);
+    if (!done || response != RESP_OKAY)
+      fail("CONTROL write not answered OKAY");
+    else
+      note_register_write(REG_CONTROL, 32'h0);
+    if (last_b_cycle != crossing_cycle - 2)
+      fail($sformatf("CONTROL write response in cycle %0d, planned for %0d", last_b_cycle, crossing_cycle - 2));
+
+    // Closes, drops and idle
+    wait_until_stopped(100);
+    if (ring[crossing_cycle % RING].grid != grid_max + 1)
+      fail($sformatf("grid index %0d in cycle %0d, where a crossing to %0d was due", ring[crossing_cycle % RING].grid,
+                     crossing_cycle, grid_max + 1));
+    if (seq_frame_end != crossing_cycle || seq_grid_max != grid_max)
+      fail($sformatf("frame ended in cycle %0d at g_max %0d, expected cycle %0d at g_max %0d", seq_frame_end,
+                     seq_grid_max, crossing_cycle, grid_max));
+    while (cycle < crossing_cycle + 1 + CLOSE_SPACING + CLOSE_LATENCY + 20)
+      @(negedge clk);
+    reg_check(REG_STATUS, 32'h14, 32'h7F, "STATUS after the closes of an early end");
+    wait_until_quiet(2000);
+    check_counters();
+  endtask
+
+  // =========================================================================
+  // AXI reset at a frame start
+  // =========================================================================
+  // Each frame starts after a flyback pair. The first gives the rise of tdc_ready, and
+  // in each later one rst_axi_n is asserted for 40 cycles at a step around that rise.
+  task automatic test_axi_reset_start();
+    int     columns;
+    longint sample_cycle;
+    longint second_sample;
+    longint rise_offset;
+    longint planned_rise;
+    longint reset_cycle;
+    columns = 2;
+    watchdog_cycles = 20_000;
+    photons_realistic();
+    for (int i = 0; i < 4; i++)
+      lane_offset[i] = 16'(2000 + 1000 * i);
+    mirror_position = field_end_angle(columns, 64);
+    bench_start();
+    encoder_on = 1'b1;
+    configure(columns, 64, 24'd60, 64'h0000_0402_0305_0709);
+    load_calibration(64, columns);
+    wait_sweep();
+    enable_mapping(1'b1);
+    rise_offset = 0;
+    for (int frame = 0; frame < 6; frame++) begin
+      mirror_jump(park_angle(), sample_cycle);
+      second_sample = next_sample_cycle;
+      planned_rise  = second_sample + rise_offset;
+      if (frame > 0) begin
+        reset_cycle = planned_rise + frame - 7;
+        do
+          @(posedge clk);
+        while (cycle < reset_cycle - 1);
+        axi_reset_hold = 1'b1;
+        wait_cycles(40);
+        reset_axi_registers();
+        axi_reset_hold = 1'b0;
+        configure(columns, 64, 24'd60, 64'h0000_0402_0305_0709);
+      end
+      wait_until_running(2000);
+      if (frame == 0)
+        rise_offset = seq_frame_start + READY_LAG - second_sample;
+      else if (seq_frame_start + READY_LAG != planned_rise)
+        fail($sformatf("tdc_ready rose in cycle %0d, planned for %0d", seq_frame_start + READY_LAG, planned_rise));
+      else
+        note($sformatf("rst_axi_n asserted %0d cycles from the rise of tdc_ready", reset_cycle - planned_rise));
+      sweep(columns, 64, 150);
+      wait_until_stopped(3000);
+      wait_until_quiet(2000);
+    end
+    check_configuration();
+    check_counters();
+    if (exp_frames != 6)
+      fail($sformatf("%0d frames, expected 6", exp_frames));
+  endtask
+
+  // =========================================================================
+  // CONTROL write in a core reset
+  // =========================================================================
+  task automatic test_control_reset();
+    watchdog_cycles = 3000;
+    bench_start();
+    wait_cycles(4);
+    core_reset_hold = 1'b1;
+    wait_cycles(6);
+    reg_write(REG_CONTROL, 32'h1, RESP_SLVERR);
+    reg_write(REG_CONTROL, 32'h1, RESP_SLVERR);
+    reg_check(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL in core reset");
+    reg_check(REG_STATUS, 32'h8, 32'hFFFF_FFFF, "STATUS in core reset");
+    core_reset_hold = 1'b0;
+
+    // First access after the reset
+    do
+      @(posedge clk);
+    while (core_port_reset);
+    @(negedge clk);
+    reg_check(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after a write in core reset");
+    enable_mapping(1'b1);
+    reg_check(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after the reset");
+    enable_mapping(1'b0);
+    reg_check(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after the reset");
+  endtask
+
+  // =========================================================================
+  // Test list
+  // =========================================================================
+  // Bench state for the next test
+  task automatic bench_defaults();
+    test_start_cycle   = cycle;
+    watchdog_cycles    = 200_000;
+    photon_pause       = 1'b0;
+    ready_mode         = 0;
+    ready_percent      = 100;
+    encoder_on         = 1'b0;
+    encoder_period     = 115;
+    encoder_jitter     = 0;
+    encoder_noise      = 0;
+    auto_flyback_pause = 1'b1;
+    axi_response_delay = 0;
+    move_active        = 1'b0;
+    mirror_position    = 0.0;
+    mirror_width       = 64;
+    for (int i = 0; i < 4; i++) begin
+      lane_valid_percent[i] = 0;
+      lane_return_count[i]  = 0;
+      lane_background[i]    = 1024;
+      lane_drift[i]         = 0;
+      lane_offset[i]        = 16'(1000 + 2500 * i);
+    end
+    ready_cycles       = 0;
+    accepted_photons   = 0;
+    latency_max        = 0;
+    latency_columns    = 0;
+    latency_last.delete();
+    first_ready_cycle  = NEVER;
+    status_reads       = '{0, 0};
+    status_edges       = '{0, 0, 0, 0};
+    probe_armed        = 1'b0;
+    probe_steer        = 1'b0;
+    probe_cycle        = NEVER;
+    reset_axi_registers();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "idle":            test_idle();
+      "collide":         test_collide();
+      "sweep":           test_sweep();
+      "edges":           test_edges();
+      "remap":           test_remap();
+      "backpressure":    test_backpressure();
+      "core_reset":      test_core_reset();
+      "axi_reset":       test_axi_reset();
+      "calib":           test_calib();
+      "stall":           test_stall();
+      "window_flush":    test_window_flush();
+      "flyback_wide":    test_flyback_wide();
+      "disable_cross":   test_disable_cross();
+      "axi_reset_start": test_axi_reset_start();
+      "control_reset":   test_control_reset();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // =========================================================================
   // Main
   // =========================================================================
   initial begin : main
     int unsigned seed;
+    string       names [$];
+    int          first;
+    int          errors_before;
     reset_axi_registers();
     model_reset();
     tracker_reset();
@@ -2381,19 +3359,22 @@ module hist_tb;
       random_state = seed;
     $display("test %s, clock period %0.2f ns", test_name, period_ns);
 
-    case (test_name)
-      "workload":     test_workload();
-      "idle":         test_idle();
-      "collide":      test_collide();
-      "sweep":        test_sweep();
-      "edges":        test_edges();
-      "remap":        test_remap();
-      "backpressure": test_backpressure();
-      "core_reset":   test_core_reset();
-      "axi_reset":    test_axi_reset();
-      "calib":        test_calib();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests in turn, each from both resets
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0)
+        bench_defaults();
+      current_test  = names[i];
+      errors_before = error_count;
+      run_test(names[i]);
+      if (names.size() > 1)
+        note($sformatf("test %s ends with %0d errors", names[i], error_count - errors_before));
+    end
     wait_cycles(20);
     finish_bench();
   end

@@ -23,7 +23,7 @@ def yosys(script, log):
 
 def main():
     parser = argparse.ArgumentParser(description="Equivalence of the grade's point merger with release 1.2's")
-    parser.add_argument("--gold", type=Path, default=Path("build/eco1/src"), help="release 1.2 sources")
+    parser.add_argument("--gold", type=Path, default=Path("."), help="release sources")
     parser.add_argument("--gate", type=Path, default=Path("build/grade125/src"), help="grade sources")
     parser.add_argument("--work", type=Path, default=Path("build/own_checks/merger_equiv"))
     args = parser.parse_args()

@@ -62,7 +62,7 @@ module angle_tracker
   logic [ENC_W-1:0] target;
 
   assign difference = sample - previous;
-  assign backward   = difference[ENC_W-1];
+  assign backward   = sample < previous;
   assign jump       = !have_previous || backward || reverse;
   assign target_sum = {1'b0, sample} + {1'b0, difference};
   assign target     = target_sum[ENC_W] ? '1 : target_sum[ENC_W-1:0];

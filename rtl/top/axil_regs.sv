@@ -49,6 +49,7 @@ module axil_regs
   input  logic                            sequencer_idle,
   input  logic                            mapping_active,
   input  logic                            wake_request,
+  input  logic                            stream_stalled,
 
   // Counter events
   input  logic [LANES-1:0]                range_drop,
@@ -127,6 +128,7 @@ module axil_regs
   logic        write_finish;
   logic        aw_held_next;
   logic        w_held_next;
+  logic        control_refused;
   logic        control_commit;
   logic        control_value;
   logic [7:0]  cal_addr;
@@ -136,6 +138,9 @@ module axil_regs
   assign write_execute  = aw_held && w_held && !s_axil_bvalid && !write_wait
                           && !(write_index == REG_CAL_ADDR && read_wait);
   assign register_write = write_execute && !write_window;
+
+  // MAP_ENABLE is held in the core reset, so a CONTROL write is refused then.
+  assign control_refused = write_index == REG_CONTROL && core_in_reset;
   assign write_finish   = s_axil_bvalid && s_axil_bready;
   assign aw_held_next   = write_finish ? 1'b0 : aw_held || (s_axil_awvalid && s_axil_awready);
   assign w_held_next    = write_finish ? 1'b0 : w_held  || (s_axil_wvalid  && s_axil_wready);
@@ -169,10 +174,10 @@ module axil_regs
       end
 
       if (write_execute) begin
-        if (!write_window) begin
+        if (!write_window && !control_refused) begin
           s_axil_bvalid <= 1'b1;
           s_axil_bresp  <= RESP_OKAY;
-        end else if (window_cancel) begin
+        end else if (!write_window || window_cancel) begin
           s_axil_bvalid <= 1'b1;
           s_axil_bresp  <= RESP_SLVERR;
         end else begin
@@ -192,7 +197,8 @@ module axil_regs
         s_axil_bvalid <= 1'b0;
       end
 
-      control_commit <= write_finish && write_index == REG_CONTROL && write_strobe[0];
+      control_commit <= write_finish && write_index == REG_CONTROL && write_strobe[0]
+                        && s_axil_bresp == RESP_OKAY;
       if (write_finish) begin
         control_value <= write_value[0];
       end
@@ -334,8 +340,10 @@ module axil_regs
   logic          window_start;
   logic          served_wait;
 
-  // A waiting write goes ahead of a waiting read.
-  assign window_start = (write_wait || read_wait) && sequencer_idle && !wake_request;
+  // The mapper reads the table only while armed or running, so the window
+  // takes the port in idle and while flushing. A waiting write goes ahead of
+  // a waiting read.
+  assign window_start = (write_wait || read_wait) && !mapping_active && !wake_request;
   assign served_wait  = window_done_write ? write_wait : read_wait;
 
   always_comb begin
@@ -398,8 +406,8 @@ module axil_regs
   assign read_finish  = s_axil_rvalid && s_axil_rready;
   assign ar_held_next = read_finish ? 1'b0 : ar_held || (s_axil_arvalid && s_axil_arready);
 
-  assign status_word = {26'd0, write_wait || read_wait, sequencer_idle, core_in_reset,
-                        partitions_ready, readout_busy, frame_running};
+  assign status_word = {25'd0, stream_stalled, write_wait || read_wait, sequencer_idle,
+                        core_in_reset, partitions_ready, readout_busy, frame_running};
 
   always_comb begin
     read_value = '0;

@@ -151,14 +151,15 @@ module column_sequencer
 
   assign running_now = state == RUNNING || start_now;
 
-  // Crossing: one step per cycle, held while a due close waits for spacing
+  // Crossing: one step per cycle, held while a due close waits for spacing.
+  // The cycle of an early end takes no crossing.
+  assign early_end   = state == RUNNING && (!enabled || reversed);
   assign grid_now    = start_now ? '0 : grid_max;
-  assign advance     = state == RUNNING && grid > grid_max
+  assign advance     = state == RUNNING && !early_end && grid > grid_max
                        && (grid_max == '0 || spacing_done);
   assign grid_next   = grid_now + COLUMN_W'(advance);
   assign cross_close = advance && grid_max != '0;
   assign cross_end   = advance && grid_next == columns + 1'b1;
-  assign early_end   = state == RUNNING && (!enabled || reversed);
   assign frame_end   = cross_end || early_end;
 
   // Early end: lower open column first, upper one a spacing later
@@ -243,7 +244,7 @@ module column_sequencer
       upper_index   <= '0;
     end else begin
       grid_max <= grid_next;
-      if (start_now && !axi_in_reset) begin
+      if (shadow_load) begin
         columns <= columns_field;
       end
 
@@ -303,7 +304,6 @@ module column_sequencer
       tag_upper_en  <= 1'b0;
       close         <= 1'b0;
       close_index   <= '0;
-      shadow_load   <= 1'b0;
       frame_started <= 1'b0;
       spacing_drops <= '0;
     end else begin
@@ -314,11 +314,14 @@ module column_sequencer
       tag_upper_en  <= grid_next < columns;
       close         <= close_now;
       close_index   <= close_index_now;
-      shadow_load   <= start_now && !axi_in_reset;
       frame_started <= start_now;
       spacing_drops <= 3'(lane_drop[0]) + 3'(lane_drop[1]) + 3'(lane_drop[2]) + 3'(lane_drop[3]);
     end
   end
+
+  // Every configuration shadow loads at the start edge, on the same decision
+  // as the column count, so an AXI reset never splits the copy.
+  assign shadow_load = start_now && !axi_in_reset;
 
   // ---------------------------------------------------------------------------
   // Ready delay

@@ -41,8 +41,8 @@ module grid_mapper
   // Table port
   // ---------------------------------------------------------------------------
 
-  // The window owns the port only while the sequencer is idle, so lookups and
-  // window cycles never meet.
+  // The window owns the port only while the sequencer is neither armed nor
+  // running, so lookups and window cycles never meet.
   assign table_enable     = lookup_enable || window_cycle;
   assign table_write      = window_cycle && window_write;
   assign table_read       = !(window_cycle && window_write);

@@ -584,6 +584,11 @@ module hist_top
   // Registers
   // ---------------------------------------------------------------------------
 
+  // Record held back by the receiver
+  logic stream_stalled;
+
+  assign stream_stalled = m_axis_tvalid && !m_axis_tready;
+
   axil_regs u_regs (
     .clk              (clk),
     .clk_axi          (clk_axi),
@@ -619,6 +624,7 @@ module hist_top
     .sequencer_idle   (sequencer_idle),
     .mapping_active   (mapping_active),
     .wake_request     (wake_request),
+    .stream_stalled   (stream_stalled),
     .range_drop       (range_drop),
     .column_dropped   (column_dropped),
     .busy_drop        (st_drop),
