@@ -34,6 +34,10 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $sized repair buffers made sg13g2_buf_4"
 
+# Weak gates left on long wires, as in the partition: on release 1.4's top
+# an sg13g2_a21oi_2 in the point merger drove 162 fF at 1.06 ns of
+# transition on the m_axis_tready path, which sign-off read 0.12 ns short.
+source [file join [file dirname [info script]] slow_drivers.tcl]
 source [file join [file dirname [info script]] long_nets.tcl]
 
 source [file join [file dirname [info script]] eco_timing.tcl]

@@ -130,6 +130,11 @@ export TNS_END_PERCENT    = 100
 export CAP_MARGIN         = 20
 export SLEW_MARGIN        = 20
 
+# The clock balance and the ECO read their extraction with sign-off's
+# capacitance factor at each corner (eco/eco_spef.tcl). At the nominal
+# factor, release 1.4's top ECO read +0.127 ns where sign-off read -0.121.
+export ECO_RC_SCALE = slow 1.12 fast 0.88
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------

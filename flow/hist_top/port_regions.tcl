@@ -23,7 +23,7 @@ set max_levels 2
 # Ports left out, with the reason
 #   rst_n, rst_axi_n    synchronizer at the centre of the reset tree
 #   scan_en, test_mode  broadcast to every scan flop and clock gate
-#   s_axil_phase        clk_axi toggle, beside the clk_axi gate at the centre
+#   s_axil_phase        clk_axi toggle, which enables the clk_axi gate
 #   scan_in, scan_out   stitched after this placement, chains 8 and 9 from
 #                       the west column, chains 0 to 7 through the partitions
 set left_out {s_axil_phase}

@@ -28,14 +28,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 8000
 # corners' latencies. A larger margin keeps repair working on the merger.
 export SETUP_SLACK_MARGIN = 0.30
 
-# ---------------------------------------------------------------------------
-# Parasitic corners of the ECO
-# ---------------------------------------------------------------------------
-# The clock balance and the ECO read their extraction with sign-off's
-# capacitance factor at each corner, as the partition's do
-# (eco/eco_spef.tcl).
-export ECO_RC_SCALE = slow 1.12 fast 0.88
-
 # The flow's estimates take sign-off's RC corners, as the partition's do
 # (flow/common/rc_corners.tcl).
 export LAYER_PARASITICS_FILE = $(GRADE_ROOT)/flow/common/rc_corners.tcl
