@@ -13,23 +13,28 @@ Histogrammer: clock distribution
 -------
 
 ``clk`` enters on the west edge on the spine's centre line and runs to the
-die centre, where the seven root clock gates of the specification, section
-12.1, sit. Before the tree is built, the top's clock step puts an
-``sg13g2_buf_8`` (``clock_input``) within 20 um of the port, which takes the
-port net, and builds the trunk from it along the centre line with four
-``sg13g2_buf_16`` stages (``clock_trunk_1`` to ``clock_trunk_4``) 326 um
-apart, the last at the die centre. The step places the gates of the
-datapath and ``clk_axi`` at the die centre, each partition gate 20 um from
-it towards its partition's clock pin, and the calibration table's gate among
-its sinks, more than 600 um west, so that the trunk's last stage and not the
-one-size gate drives that distance. It adds
-an ``sg13g2_buf_8`` (``clock_free_root``) at the centre for the ungated
-registers, so that the root net carries only the trunk, and an
-``sg13g2_buf_16`` beside each partition gate, because a one-size gate cannot
-drive 300 um of wire and the partition pin. The tree builder then clusters
-the leaves in groups of at most 8 within 100 um, spaces its buffers 340 um
-apart and starts from an ``sg13g2_buf_16``. Its own latency balance is
-turned off, because it took the root gates for sinks of zero latency.
+die centre, where the trunk meets the seven root clock gates of the
+specification, section 12.1. Before the tree is built, the top's clock step
+puts an ``sg13g2_buf_8`` (``clock_input``) within 20 um of the port, which
+takes the port net, and builds the trunk from it along the centre line with
+four ``sg13g2_buf_16`` stages (``clock_trunk_1`` to ``clock_trunk_4``)
+326 um apart, the last at the die centre. The step places the datapath gate
+at the die centre and each partition gate 20 um from it towards its
+partition's clock pin. A gate whose sinks lie more than 300 um from the
+centre, taken as the sum of the x and y distances of their mean position,
+is placed at that mean position instead, so that the trunk's last stage and
+not the one-size gate drives that distance. These are the gates of
+``clk_axi``, east of the centre, and of the calibration table, more than
+600 um west. After legalization the step holds all seven root gates FIRM,
+because the tree builder moves a PLACED gate to the middle of the net that
+it drives. It adds an ``sg13g2_buf_8`` (``clock_free_root``) at the centre
+for the ungated registers, so that the root net carries only the trunk, and
+an ``sg13g2_buf_16`` beside each partition gate, because a one-size gate
+cannot drive 300 um of wire and the partition pin. The tree builder then
+clusters the leaves in groups of at most 8 within 100 um, spaces its
+buffers 340 um apart and starts from an ``sg13g2_buf_16``. Its own latency
+balance is turned off, because it took the root gates for sinks of zero
+latency.
 
 The trunk and each partition branch get the non-default rule
 ``clock_double`` (double width and double spacing on Metal4 and Metal5), and
@@ -41,11 +46,8 @@ top in section 7.1 shows where the built tree departs from this plan:
   notes*, section 12.4.
 * The four partition branch nets run on Metal2 and Metal3, where the
   double-width rule does not apply. They are the same length within 5%.
-* The ``clk_axi`` gate stands at (1,765, 1,026) um, about 450 um east of
-  the centre where the clock step put it. The tree builder moved it to the
-  middle of the net it drives, beside its tree's first buffer, since the
-  step leaves the root gates PLACED (``runs/clk_axi_gate.rst``). Its branch
-  meets the balance of section 2. The fix waits for the next rebuild.
+* The ``clk_axi`` gate stands at (1,765, 1,026) um, beside its tree's first
+  buffer. Its branch meets the balance of section 2.
 
 Every gate's test enable comes from ``scan_en`` through the scan enable
 buffer tree, so the whole tree runs in scan shift. The partition gates and

@@ -51,7 +51,7 @@ The views are given in the following table, for ``LEVEL`` ``hist_top`` and
      - constraints of the modes ``func`` and ``shift``, as plain SDC
        (section 4.1)
    * - ``hist_chan_budget.tcl``
-     - partition clock latency from its clock pin
+     - partition clock latency from its clock pin, and its port budgets
 
 The top's views reference ``hist_chan`` as a cell, so the partition's views
 are needed with them. Each Liberty model is written in a session with one
@@ -85,8 +85,12 @@ All ports           both   ``clk``      12.0 ns   12.0 ns   ``shift``, 25 MHz
 
 ``rst_n`` and ``rst_axi_n`` carry no budget. Each is bounded to one period
 from the port to its synchronizer, without a hold check. The partition's own
-ports are inside the block and budgeted in its constraints: 3.5 ns on each
-side of a boundary path, with a minimum of 0.10 ns on its inputs.
+ports are inside the block and budgeted in its constraints. An input keeps
+3.5 ns outside the partition and an output 4.8 ns, which leaves the
+partition 4.94 ns from pin to register and 3.64 ns from register to pin.
+The minimum delays are 0.10 ns on the inputs and 0 on the outputs. The
+derivation is given in the specification, section 10.3, and the budgets are
+handed off in ``hist_chan_budget.tcl`` with the partition's clock latency.
 
 4. Clocks and modes
 ===================
@@ -225,10 +229,11 @@ at least three ``clk`` cycles. At power-up both are held low until ``clk``
 runs and then released. Either reset may later be applied alone, with the
 outcome given in the specification, section 6. The AXI port accepts nothing
 during an AXI reset and answers from the first cycle after its release.
-During a core reset it keeps working, core registers read their reset values
-and window accesses get SLVERR. After a core reset, ``tdc_ready`` and
-``m_axis_tvalid`` stay low until the partitions have swept their SRAMs, so
-the SoC must wait for ``tdc_ready`` and not for a fixed time.
+During a core reset it keeps working, core registers read their reset
+values, and window accesses and writes to ``CONTROL`` get SLVERR. After a
+core reset, ``tdc_ready`` and ``m_axis_tvalid`` stay low until the
+partitions have swept their SRAMs, so the SoC must wait for ``tdc_ready``
+and not for a fixed time.
 
 7. Scan and test mode
 =====================

@@ -106,18 +106,21 @@ produces one report per close, in close order.
 
 The registers are listed in the following table. Addresses are byte
 addresses, accesses are 32 bits wide, and an address that is not listed reads
-0 and ignores writes with an OKAY response. The domain column says which reset
-clears a register.
+0 and ignores writes with an OKAY response. A write to a read-only register
+is ignored with an OKAY response. The domain column says which reset clears
+a register.
 
 =======  ===============  ====  ======  ==========  ==================================================
 Offset   Name             Type  Domain  Reset       Fields
 =======  ===============  ====  ======  ==========  ==================================================
 0x000    ID               RO    --      0x48535431  design identifier
 0x004    CONTROL          RW    core    0x0         bit 0 MAP_ENABLE
-0x008    STATUS           RO    core    0x0         bit 0 frame running, 1 readout busy, 2 partitions
-                                                    ready, 3 core in reset, 4 idle (gates closed),
-                                                    5 calibration access pending, 6 STREAM_STALLED
-                                                    (ECO 1)
+0x008    STATUS           RO    core    0x0         bit 0 frame running, 1 readout busy (a close
+                                                    pending, a partition draining or reporting a
+                                                    column, or a record still inside the top),
+                                                    2 partitions ready, 3 core in reset, 4 idle
+                                                    (gates closed), 5 calibration access pending,
+                                                    6 STREAM_STALLED
 0x00C    FIELD            RW    AXI     0x40        bits 9:0 COLUMNS, 2 to 1022
 0x010    THRESHOLD        RW    AXI     0x400       bits 23:0
 0x014    COEF_LO          RW    AXI     0x01010101  h[0] to h[3], h[k] in bits 8k+7:8k
@@ -133,24 +136,50 @@ Offset   Name             Type  Domain  Reset       Fields
 0x060    POINTS           RO    core    0x0         records sent on the point stream
 =======  ===============  ====  ======  ==========  ==================================================
 
-Bits that the table does not list read 0. Counters are 32 bits and wrap. A write to ``CONTROL`` takes effect in the core
-after its write response is accepted. Out-of-range ``COLUMNS`` values are
-stored as written and used clamped to 2 to 1022.
+Bits that the table does not list read 0. Counters are 32 bits and wrap.
+Write strobes act as a byte mask on every RW register. Out-of-range
+``COLUMNS`` values are stored as written and used clamped to 2 to 1022. From
+the end of a core reset until the partitions' reset sweep ends, ``STATUS``
+bit 1 reads 1 and bit 4 reads 0, so ``STATUS`` reads 0x02 unless a
+calibration access is pending.
 
-``STATUS`` bit 6 (``STREAM_STALLED``) is added by ECO 1 (release 1.2). It
-is a sample, not a sticky flag. It reads 1 when, in the core cycle that ends
-with the ``clk_axi`` edge that loads the read response, ``m_axis_tvalid`` is
-1 and ``m_axis_tready`` is 0, so that the record is not taken at that edge,
-and 0 otherwise. The response of a register read is loaded at the
-``clk_axi`` edge after the one that takes its address. A stall begins at
-the first edge at which a record is not taken and ends at the edge that
-takes it. Software can so tell a point stream held back by the receiver
-from a readout stuck inside the block (bit 1). The stream is idle in core
-reset (while bit 3 reads 1) and until the partitions' reset sweep ends, so
-the bit reads 0 then.
-An AXI reset does not act on it: the first read after an AXI reset alone
-samples the stream as any other read does. In release 1.1 (the base of ECO
-1) bit 6 reads 0.
+Cycles and edges are counted as in the specification, section 3. The
+response of a register access is loaded at the ``clk_axi`` edge after the
+one that completes its request (the AR handshake, or the later of the AW and
+W handshakes), except for a ``CAL_ADDR`` write that waits (section 5). A
+write to a register of the AXI domain takes effect at that edge, and a
+register read returns the values that the registers hold in the core cycle
+that ends with it. In idle with no wake due and while flushing, the
+response of a window access is loaded at the third ``clk_axi`` edge after
+the one that completes its request, or at the sixth at most when it waits
+for a window access in the other direction.
+
+A write to ``CONTROL`` acts two cycles after its B handshake. If the
+handshake completes at edge t, ``MAP_ENABLE`` holds the written value from
+cycle t + 2 on, so a disable ends a running frame in cycle t + 2
+(specification, section 4.4). While the core is in reset (``STATUS``
+bit 3), a write to ``CONTROL`` is answered SLVERR and leaves ``MAP_ENABLE``
+unchanged.
+
+A counter includes its event at most 10 cycles after it. For a photon
+transferred on its lane in cycle t, ``RANGE_DROPS`` includes it from cycle
+t + 3, ``SPACING_DROPS`` from t + 6 and ``BUSY_DROPS`` a dropped share of it
+from t + 10. ``POINTS`` includes a record transferred on the point stream in
+cycle t from cycle t + 2. ``FRAMES`` includes a frame from cycle ts + 6
+(specification, section 4.4), in which ``tdc_ready`` rises, and
+``COLUMN_DROPS`` includes a column 2 cycles after the merger drops it.
+
+``STATUS`` bit 6 (``STREAM_STALLED``) is a sample, not a sticky flag. It
+reads 1 when, in the core cycle that ends with the ``clk_axi`` edge that
+loads the read response, ``m_axis_tvalid`` is 1 and ``m_axis_tready`` is 0,
+so that the record is not taken at that edge, and 0 otherwise. A stall begins at the first edge at which a record is not
+taken and ends at the edge that takes it. Bit 1 stays 1 while a record is
+inside the top, so a point stream held back by the receiver reads bits 1
+and 6 both at 1, and a readout stuck inside the block reads bit 1 at 1 and
+bit 6 at 0. The stream is idle in core reset (while bit 3 reads 1) and until
+the partitions' reset sweep ends, so the bit reads 0 then. An AXI reset does
+not act on it: the first read after an AXI reset alone samples the stream as
+any other read does.
 
 While ``s_axil_rvalid`` is low, ``s_axil_rdata`` and ``s_axil_rresp`` hold
 the last read response, and while ``s_axil_bvalid`` is low, ``s_axil_bresp``
@@ -195,12 +224,18 @@ Updates on both sides of a bank swap, one word         compare includes the SRAM
 Close and photon in the same cycle                     the close first, the photon goes to the new columns
 Close while the bank's other SRAM drains               swap waits, shares to that bank dropped and counted
 Window access while mapping runs or core in reset      SLVERR, no SRAM cycle
+Window access while the sequencer flushes              served during the flush, as in idle
+CAL_ADDR write while a window read waits               the write waits until the read is answered, the
+                                                       read uses the old address, and CAL_ADDR then takes
+                                                       the written value
+CAL_ADDR write and window read completed at one edge   the write first, the read uses the written address
+CONTROL write while the core is in reset               SLVERR, MAP_ENABLE unchanged
 Mapping starts or core reset during a pending access   access cancelled, SLVERR, CAL_ADDR unchanged
 Window read and window write both pending              the write first
 Register read and write of one register, same edge     the read returns the old value
-STATUS read where a stall begins (ECO 1)               bit 6 reads 1
-STATUS read where a stall ends (ECO 1)                 bit 6 reads 0, the record is taken at that edge
-STATUS read at the edge raising m_axis_tvalid (ECO 1)  bit 6 reads 0, and 1 at a later edge while the record waits
+STATUS read where a stall begins                       bit 6 reads 1
+STATUS read where a stall ends                         bit 6 reads 0, the record is taken at that edge
+STATUS read at the edge raising m_axis_tvalid          bit 6 reads 0, and 1 at a later edge while the record waits
 FIFO write and read                                    never one word at the same edge (two free words rule)
 FIFO without room for a column                         the whole column dropped and counted
 Core reset in mid-transfer                             stream and photon ports idle, AXI port continues

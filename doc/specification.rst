@@ -85,7 +85,8 @@ If r < 1024 the photon is sent to partition i with bin b = r and the tag of
 cycle t (section 4.4). Otherwise it is dropped and ``RANGE_DROPS[i]`` counts
 it. The four ``tdc_ready`` outputs always carry the same value. They are high
 in cycle t exactly when a frame was running in cycle t - ``READY_LAG``
-(``READY_LAG`` = 6, section 4.4) and the core is not in reset in cycle t.
+(``READY_LAG`` = 6, section 4.4) and the core has not been in reset since
+then.
 
 4.2 Angle tracker
 -----------------
@@ -97,23 +98,25 @@ direction is increasing angle. In every cycle without a jump,
     A_(k+1) = min(A_k + I_k, 2^28 - 1)
 
 A sample s presented in cycle t, with the previous sample s' presented in
-cycle t', is handled as follows. The interval is N = min(t - t', 4095) and the
-difference is d = s - s' as a signed 16-bit number.
+cycle t', is handled as follows. The interval is N = min(t - t', 4095).
+Samples are compared as unsigned numbers, and s is a step back when s < s'.
 
-* First sample after reset, or d < 0: a jump. ``A_(t+2) = s * 2^12`` and the
-  increment is 0 from cycle t + 2 on. A sample with d < 0 sets the reverse
+* First sample after reset, or a step back: a jump. ``A_(t+2) = s * 2^12``
+  and the increment is 0 from cycle t + 2 on. A step back sets the reverse
   flag from cycle t + 2 on.
-* d >= 0 with the reverse flag set: a jump as above. The reverse flag is clear
-  from cycle t + 2 on.
-* d >= 0 with the reverse flag clear: no jump. With the target
-  T = min(s + d, 65535) * 2^12, the numerator is n = max(0, T - A_(t+2)). The
-  quotient q = min(floor(n / N), 2^24 - 1) is the increment from cycle t + 31
-  on. Until then the old increment stands.
+* s >= s' with the reverse flag set: a jump as above. The reverse flag is
+  clear from cycle t + 2 on.
+* s >= s' with the reverse flag clear: no jump. With the difference
+  d = s - s' and the target T = min(s + d, 65535) * 2^12, the numerator is
+  n = max(0, T - A_(t+2)). The quotient q = min(floor(n / N), 2^24 - 1) is
+  the increment from cycle t + 31 on. Until then the old increment stands.
 
-A sample presented before cycle t + 31 cancels the quotient of the sample in
-cycle t. The tracker aims at the angle that it predicts for the next sample,
-starting from where it is, so it never steps back during a sweep and a
-prediction error is absorbed over the next interval. The reverse flag is the
+Each sample is judged against the reverse flag as the previous sample leaves
+it, however close the two are. A sample presented before cycle t + 31
+cancels the quotient of the sample in cycle t. The tracker aims at the angle
+that it predicts for the next sample, starting from where it is, so it never
+steps back during a sweep and a prediction error is absorbed over the next
+interval. The reverse flag is the
 flyback indication. The tracker runs whenever the core is out of reset, also
 in idle.
 
@@ -148,11 +151,12 @@ is defined on the cycles of the angle, as follows.
   since the datapath woke up, and g_ts = 0. Then g_max = 0 in cycle ts. A
   frame that was ended does not start again before the reverse flag has been
   set and cleared, or mapping has been disabled and enabled.
-* **Crossing.** In each cycle t after ts, if g_t > g_max, g_max advances by
-  one, provided that no close is due or the last close was issued at least
-  ``CLOSE_SPACING`` (560) cycles before. When g_max becomes 2 or more,
-  column g_max - 2 closes in cycle t. When g_max reaches N + 1 the frame ends
-  in cycle t.
+* **Crossing.** In each cycle t after ts, other than the cycle of an early
+  end, if g_t > g_max, g_max advances by one, provided that no close is due
+  or the last close was issued at least ``CLOSE_SPACING`` (560) cycles
+  before.
+  When g_max becomes 2 or more, column g_max - 2 closes in cycle t. When
+  g_max reaches N + 1 the frame ends in cycle t.
 * **Tag.** A photon accepted in cycle t, while the frame runs, takes the tag
   (g_max, w_t) if g_t = g_max, and (g_max, 0) if g_t < g_max. If g_t is still
   above g_max after the crossing rule, the photon is dropped and
@@ -199,12 +203,17 @@ datapath gate closes.
 
 A close produces one column report from each partition: zero, one or two
 records (section 5.4). When all four reports are present, the merger adds up
-their records. If the point FIFO has room for all of them (two words per
-record, by a registered count of free words), the records are sent in channel
-order, and in rank order within a channel. Otherwise all records of that
-column are dropped and ``COLUMN_DROPS`` counts the column. The merger never
-stalls a partition. The last record of a column has ``m_axis_tlast`` high and
-record bit 23 set. A column with no record sends nothing.
+their records and takes the column if they fit in the point FIFO, two words
+per record. Otherwise all records of that column are dropped and
+``COLUMN_DROPS`` counts the column. Counted in records, a column is taken
+when the records of earlier columns still inside the top, plus its own,
+number at most 255, and dropped when they number more than 258. While the
+stream stays stalled, the output register and the two-record read buffer
+that feeds it hold three of those records, and a column is taken exactly
+when the count is at most 258. The records of a column that is taken are
+sent in channel order, and in rank order within a channel. The merger never
+stalls a partition. The last record of a column has ``m_axis_tlast`` high
+and record bit 23 set. A column with no record sends nothing.
 
 Records pass straight to the output register when the FIFO is empty and the
 output register is free or is being emptied in that cycle. Otherwise they go
@@ -212,22 +221,26 @@ through the FIFO, two 32-bit words each. The FIFO is written only when the
 registered count shows two free words, so its two ports never address one
 word at the same edge.
 
-ECO 1 (release 1.2) adds ``STATUS`` bit 6 (``STREAM_STALLED``). A read of
+``STATUS`` bit 6 (``STREAM_STALLED``) shows a held stream. A read of
 ``STATUS`` returns in bit 6 the value of ``m_axis_tvalid && !m_axis_tready``
 in the core cycle that ends with the ``clk_axi`` edge that loads the read
 response, so the bit reads 1 exactly when a record waits across that edge
 without being taken. It holds no state of its own, so a core reset clears it only through
 the stream, which is idle then. The timing at the edges
 where a stall begins and ends is given in *Histogrammer: ports and
-registers*, sections 3 and 5. In release 1.1 the bit reads 0.
+registers*, sections 3 and 5.
 
 4.7 Configuration and frames
 ----------------------------
 
-``FIELD``, ``THRESHOLD``, ``COEF``, and ``FIRE_OFFSET`` are copied into shadow
-registers in the core domain when a frame starts, unless the AXI domain is in
-reset, and the core uses only the copies. ``CONTROL.MAP_ENABLE`` is a core
-register. It changes only on a completed AXI write to ``CONTROL`` or a core
+When a frame starts in cycle ts, ``FIELD``, ``THRESHOLD``, ``COEF`` and
+``FIRE_OFFSET`` are copied together into shadow registers in the core domain,
+and the core uses only the copies. The copy takes the values that the
+registers hold in cycle ts + 4, which include every write whose response is
+loaded at edge ts + 3 or earlier. If the AXI domain is in reset in cycle
+ts + 4, none of them is copied and the frame keeps the earlier copies (the
+reset values after a core reset). ``CONTROL.MAP_ENABLE`` is a core register.
+It changes only on an AXI write to ``CONTROL`` answered OKAY, or a core
 reset, so an AXI reset alone leaves mapping running.
 
 5. Partition
@@ -340,9 +353,9 @@ merger and FIFO, ``MAP_ENABLE`` and the counters. The photon ports are not
 ready and ``m_axis_tvalid`` is low during it and until the partitions' reset
 sweep ends. The AXI port keeps working. Registers of the AXI domain keep their
 values, reads of core registers return their reset values (``STATUS`` reads
-0x8, with bit 3 showing the reset and, after ECO 1, bit 6 at 0 since the
-stream is idle), and calibration window accesses get
-SLVERR. ``clk_axi`` and ``s_axil_phase`` go on unchanged.
+0x8, with bit 3 showing the reset and bit 6 at 0 since the stream is
+idle), and calibration window accesses and writes to ``CONTROL``
+get SLVERR. ``clk_axi`` and ``s_axil_phase`` go on unchanged.
 
 An AXI reset alone returns the AXI domain's registers to their reset values
 and drops any access in progress without a response. The toggle is held at 0
@@ -354,11 +367,15 @@ continues with its shadow configuration and its mapping enable.
 =====================
 
 ``CAL_DATA`` is a window onto the table at ``CAL_ADDR``. An access is held in
-the AXI domain until its SRAM cycle, which is made while the sequencer is idle
-and the core is out of reset. The table has its own clock gate, opened while
-mapping runs or a window access is pending, so the table can be loaded in
-idle. A write uses ``s_axil_wstrb`` as a byte mask. The response follows the
-SRAM cycle and ``CAL_ADDR`` then increments by one (modulo 256).
+the AXI domain until its SRAM cycle. The cycle is made while the core is out
+of reset and the sequencer is in idle or flushing, except in idle when the
+sequencer is due to wake (section 4.5). The sequencer does not wake during
+an SRAM cycle. The mapper reads the table only while armed or running, so a
+window access never waits for the point stream. The table has its own clock
+gate, opened while mapping runs or a window access is pending, so the table
+can be loaded in idle and while flushing. A write uses ``s_axil_wstrb`` as a
+byte mask. The response follows the SRAM cycle and ``CAL_ADDR`` then
+increments by one (modulo 256).
 
 An access made while mapping runs (armed or running) or while the core is in
 reset gets SLVERR and no SRAM cycle. If mapping starts or a core reset
@@ -667,6 +684,19 @@ pin span is 204 um from the centre in a straight line and the far end
 319 um from its corner, and no placement of the outlines brings it within
 300 um.
 
+The partition's port budget is set from the top's side of the boundary
+paths in the layouts of release 1.2. The top drives the partition inputs
+from its registers in the spine, and its side of those paths took at most
+2.5 ns (``rst_n``) and 1.0 to 1.1 ns for ``pt_ready``. An input therefore
+keeps 3.5 ns outside the partition, which leaves 8.70 - 0.26 - 3.50 =
+4.94 ns from pin to register. The record and status outputs run up to
+900 um across the spine into the merger, and from the west partitions the
+top's side took 4.45 to 4.55 ns. An output therefore gets 4.8 ns outside,
+which leaves 8.70 - 0.26 - 4.80 = 3.64 ns from register to pin. The minimum
+delays are 0.10 ns for inputs and 0 for outputs. The budgets count from the
+mean flop arrival, as in section 12.3, and are written with the partition's
+clock latency into its budget file.
+
 The spine is 359.10 um high (95 rows), the row multiple nearest the 360 um
 that the point FIFO sets. The macro (219.77 um), a 10 um halo on its pin side
 and a placeable strip of 40 um at its pin edge for the read register take
@@ -677,8 +707,9 @@ south edge of the spine, placed MX so that their pins face north, with a
 break the well and Metal1 spacing rules against the SRAM's edge. The
 calibration table is at the west end beside the mapper and the point FIFO
 at the east end beside the stream output, each 110 um from the die edge to
-leave the port register strips whole. The die centre holds the photon fan-out registers, the
-sequencer, the merger and the root clock gates. With about 14,000 cells of
+leave the port register strips whole. The die centre holds the photon
+fan-out registers, the sequencer, the merger and the root clock gates of
+the partitions and the datapath (section 12.1). With about 14,000 cells of
 17.5 um2 (245,000 um2) on 689,900 um2 of spine rows outside the SRAMs and
 halos, the spine runs at about 36%.
 
@@ -726,8 +757,8 @@ Ports                          Reason
 ``rst_n``, ``rst_axi_n``       Each enters a synchronizer that stands at the
                                centre of the reset tree that it drives.
 ``scan_en``, ``test_mode``     Each reaches every scan flop or clock gate.
-``s_axil_phase``               The ``clk_axi`` toggle, beside the ``clk_axi``
-                               gate at the die centre.
+``s_axil_phase``               The ``clk_axi`` toggle, which enables the
+                               ``clk_axi`` gate.
 ``scan_in``, ``scan_out``      Chains 0 to 7 start and end at the partition
                                pin spans. Chains 8 and 9 are stitched after
                                the first placement from the west column.
@@ -860,10 +891,15 @@ and TopMetal1 (0.021 ohm per square), so it takes the smaller share.
 The clock port is on the west edge on the spine's centre line. An
 ``sg13g2_buf_8`` within 20 um of the port takes the port net, so that the
 SoC's clock driver sees one buffer input and a few um of wire. From it a
-trunk runs 1,302 um along the centre line to the die centre, where the root
-clock gates sit. The branches from the die centre are listed in the following table.
-Every gate has a test enable driven by ``scan_en``, so the whole tree is
-clocked in scan shift.
+trunk runs 1,302 um along the centre line to the die centre. The root clock
+gates of the partitions and the datapath sit at the centre. A root gate
+whose sinks lie more than 300 um from the centre stands among them instead,
+so that the trunk's last stage and not the one-size gate drives that
+distance. These are the gates of ``clk_axi`` and the calibration table.
+Every root gate is held where it stands once it is legalized, because the
+tree builder would move it to the middle of the net that it drives. The
+branches are listed in the following table. Every gate has a test enable
+driven by ``scan_en``, so the whole tree is clocked in scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -1134,13 +1170,12 @@ records, and each miss stands in the list of open items with its figure.
 15.1 What changes
 -----------------
 
-The 125 MHz grade is release 1.2 closed at an 8.00 ns core clock at the slow
-corner. It has release 1.2's function, ``STATUS`` bit 6 of ECO 1 included,
-and its outlines, ports and pin positions, so that it drops into the same
-floorplan. Its levels are ``hist_chan_125`` and ``hist_top_125``, with the
-module, clock, mode and port names of release 1.2. It is synthesized from
-the release 1.2 sources (the frozen RTL with ECO 1's patch), and any change
-of its own is a further patch on that copy. The changes are given in the
+The 125 MHz grade is the block closed at an 8.00 ns core clock at the slow
+corner. It has the release's function, outlines, ports and pin positions,
+so that it drops into the same floorplan. Its levels are ``hist_chan_125``
+and ``hist_top_125``, with the release's module, clock, mode and port
+names. It is synthesized from the release's sources, and any change of its
+own is a patch on a copy of them. The changes are given in the
 following table.
 
 =============================================  ============  ============
@@ -1176,22 +1211,16 @@ shares, the cell ceilings and the outlines.
 15.2 Partition port budget
 --------------------------
 
-The top drives the partition inputs from its fan-out registers in the
-spine. In release 1.2 that side took at most 2.5 ns (``rst_n``), and 1.0 to
-1.1 ns for ``pt_ready``, so an input keeps 3.5 ns outside the partition and
-the partition has 8.00 - 0.26 - 3.50 = 4.24 ns from pin to register. Of this,
-the register's setup (about 0.39 ns) and the derate of the clock against the
-mean arrival (about 0.14 ns) leave 3.72 ns for the data path.
-
-The record and status outputs are different. They run up to 900 um across
-the spine into the merger, and from the west partitions that side took 4.45
-to 4.55 ns in release 1.2, against 3.5 ns in the budget. The partition's own
-side of those paths took 0.81 to 1.04 ns. The outputs therefore get 4.8 ns
-outside, which leaves the partition 8.00 - 0.26 - 4.80 = 2.94 ns from
-register to pin. Both budgets count from the mean flop arrival, as in
-section 12.3, and are written with the partition's clock latency into the
-grade's budget file (``constraints/hist_chan_125_budget.tcl``). The minimum
-delays stay at 0.10 ns for inputs and 0 for outputs.
+The grade keeps the delays outside the partition of section 10.3 (3.5 ns
+for inputs, 4.8 ns for outputs, minimum delays 0.10 ns and 0), because the
+top's side of those paths does not scale with the period. The partition then
+has 8.00 - 0.26 - 3.50 = 4.24 ns from pin to register. Of this, the
+register's setup (about 0.39 ns) and the derate of the clock against the
+mean arrival (about 0.14 ns) leave 3.72 ns for the data path. From register
+to pin it has 8.00 - 0.26 - 4.80 = 2.94 ns, and the partition's own side of
+the record and status outputs took 0.81 to 1.04 ns in release 1.2. Both
+budgets are written with the partition's clock latency into the grade's
+budget file (``constraints/hist_chan_125_budget.tcl``).
 
 The worst port path of release 1.1 ran from ``pt_ready`` to the point
 output's record registers in 4.03 ns. Of this, 0.74 ns was a hold delay cell
@@ -1282,21 +1311,21 @@ twice, once for a ready stream and once for a stalled one, and
 ``m_axis_tready`` only selects between the two. The select is a module of
 its own (``late_select``), which hierarchical synthesis keeps, so the port
 enters the logic at its last gate. The registers, their names and every
-output in every cycle are those of release 1.2. The change is
-``eco/grade125/rtl.patch``, applied after ECO 1's patch.
+output in every cycle are those of the release. The change is
+``eco/grade125/rtl.patch``.
 
 15.5 Verification of the grade
 ------------------------------
 
-The grade runs the release 1.2 testbench, unchanged, at 8.00 ns. It gives
-4.0 photons per cycle and a close latency of 542 cycles, as release 1.2
-does. A yosys proof shows the changed merger equal to release 1.2's in
+The grade runs the release's testbench, unchanged, at 8.00 ns. It gives
+4.0 photons per cycle and a close latency of 542 cycles, as the release
+does. A yosys proof shows the changed merger equal to the release's in
 every output and register (``make grade-equiv``). A second testbench of the
 grade, ``tests/grade/hist_tb_125.sv``, runs the same testbench with encoder
 samples every 125 cycles (``make grade-bench``). Sign-off, flat timing, the
 clock report, hold-buffer area, idle power, scan shift, the reset
 simulation, the floorplan check and the hand-off views apply to the
-grade's layouts as to release 1.2's; the release record of release 1.3
+grade's layouts as to the release's; the release record of release 1.4
 gives which of them have been run and their results.
 
 15.6 Implementation of the grade
@@ -1320,7 +1349,3 @@ fixed on the way to 8.00 ns (*125 MHz grade closure*, sections 4 to 6):
 - The top repairs to a setup margin of 0.30 ns, the partition's ECO repairs
   hold to 0.10 ns, and the partition's ECO runs on twelve threads and
   routes again the nets that its first routing leaves in violation.
-
-The clock gate of ``clk_axi`` stands among its sinks and is held there,
-with every root gate of the top's clock step (``TOP_GATE_FAR_SINKS``,
-``TOP_GATES_FIRM``).
