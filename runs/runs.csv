@@ -83,3 +83,12 @@ hist_top_125_grt_first,top,grt,0.21,0.00,0.38,,,,single-corner session with nomi
 hist_top_125_signoff_first,top,signoff,-0.105,-0.11,,,,,--record run stopped: slack one endpoint (m_axis_tready to m_axis_tdata[58]); frozen: 258 pins moved and 265 order changes against release 1.2
 hist_top_125_place_pins,top,place,-0.13,-0.23,-0.33,,,,second build with release 1.2's port shapes (constraints/hist_top_125_pins.tcl); 288 of 288 ports equal
 hist_top_125_grt_pins,top,grt,0.35,0.00,0.39,,,,second build; single-corner session with nominal RC; routed with no violation; after its clock balance the ECO's two-corner session read -0.342 setup; ECO and sign-off not finished in release 1.3
+hist_chan_r14_eco_first,partition,eco,0.781,0.00,-0.185,,,,release 1.4 partition (4.8 ns output budget); ECO's extracted report; slow-driver step sped u_bank_even u_mem1 A_DIN[25] from 1.03 ns hold slack to -0.149 ns; sign-off stopped
+hist_chan_r14_eco_kept,partition,signoff,0.374,0.00,-0.022,0,,,SRAM-input nets kept from the slow-driver step; sign-off hold -0.022 ns fast at A_DIN[25] and slew 14 pins over (2.81 ns on an SRAM address net that repair_design left)
+hist_chan_r14_eco_final,partition,signoff,0.374,0.00,0.028,0,0,277740,nets over 2.0 ns sized whatever their slack; hold repaired to 0.10 ns; all checks pass but record before the record run
+hist_top_r14_eco_first,top,signoff,-0.121,-0.12,,0,,,release 1.4 top ECO at nominal RC read +0.127 ns; sign-off m_axis_tready to u_merger/m_axis_tdata[6] through an sg13g2_a21oi_2 driving 162 fF at 1.06 ns
+hist_top_r14_eco_final,top,signoff,0.332,0.00,0.068,0,0,274110,top ECO with the slow-driver step and sign-off's RC factors; every check passes but mutants (tool:) and record before the record run
+hist_top_125_r14_balance,top,balance,,,,,,,point FIFO +0.22 to +0.12 ns late through four balance rounds with no stage of its own; moved ahead of its leaf buffer it came to -0.05 ns in one
+hist_top_125_r14_eco_first,top,signoff,-0.317,-0.59,,0,,,grade top ECO without the slow-driver step; m_axis_tready to u_merger/m_axis_tdata[14]
+hist_top_125_r14_eco_final,top,signoff,-0.032,-0.07,0.054,0,0,,grade top with the slow-driver step; three endpoints through an sg13g2_a22oi_1 at 0.44 ns; frozen passes against the release 1.4 top
+hist_chan_125_r14,partition,signoff,0.123,0.00,0.080,0,0,,grade partition rebuilt with the release 1.4 scripts; DEF byte-equal to the build of the first ECO rule and to its trials

@@ -2,64 +2,64 @@ name,figure,value
 hist_chan,bench_close_latency_cycles,542
 hist_chan,bench_early_end_close_latency_cycles,541
 hist_chan,bench_edge_close_latency_cycles,542
-hist_chan,bench_idle_end_ns,57916
-hist_chan,bench_idle_start_ns,6447
+hist_chan,bench_idle_end_ns,57829
+hist_chan,bench_idle_start_ns,6360
 hist_chan,bench_photons_per_cycle,4
-hist_chan,bench_sustained_end_ns,108245
-hist_chan,bench_sustained_start_ns,7673
-hist_chan,cell_area_um2,276177
+hist_chan,bench_sustained_end_ns,107062
+hist_chan,bench_sustained_start_ns,6621
+hist_chan,cell_area_um2,277741
 hist_chan,core_area_um2,1.09245e+06
 hist_chan,die_area_um2,1.12018e+06
 hist_chan,excepted_endpoints,0
 hist_chan,exceptions,2
-hist_chan,hold_slack_ns,0.031235
+hist_chan,hold_slack_ns,0.027595
 hist_chan,period_ns,8.7
-hist_chan,power_mw,40.446
-hist_chan,setup_slack_ns,0.392281
+hist_chan,power_mw,40.8349
+hist_chan,setup_slack_ns,0.374038
 hist_chan,synth_cells,16063
 hist_chan,timed_endpoints,9678
-hist_chan,wire_length_um,1.10636e+06
+hist_chan,wire_length_um,1.13692e+06
 hist_chan_125,bench_close_latency_cycles,542
 hist_chan_125,bench_early_end_close_latency_cycles,541
 hist_chan_125,bench_edge_close_latency_cycles,542
-hist_chan_125,bench_idle_end_ns,53256
-hist_chan_125,bench_idle_start_ns,5928
+hist_chan_125,bench_idle_end_ns,53176
+hist_chan_125,bench_idle_start_ns,5848
 hist_chan_125,bench_photons_per_cycle,4
-hist_chan_125,bench_sustained_end_ns,99536
-hist_chan_125,bench_sustained_start_ns,7056
-hist_chan_125,cell_area_um2,279722
+hist_chan_125,bench_sustained_end_ns,98448
+hist_chan_125,bench_sustained_start_ns,6088
+hist_chan_125,cell_area_um2,279628
 hist_chan_125,core_area_um2,1.09245e+06
 hist_chan_125,die_area_um2,1.12018e+06
 hist_chan_125,excepted_endpoints,0
 hist_chan_125,exceptions,2
-hist_chan_125,hold_slack_ns,0.074904
+hist_chan_125,hold_slack_ns,0.07986
 hist_chan_125,period_ns,8
-hist_chan_125,power_mw,44.2121
-hist_chan_125,setup_slack_ns,0.120528
+hist_chan_125,power_mw,44.1391
+hist_chan_125,setup_slack_ns,0.123139
 hist_chan_125,synth_cells,16063
 hist_chan_125,timed_endpoints,9678
-hist_chan_125,wire_length_um,1.04352e+06
+hist_chan_125,wire_length_um,1.04313e+06
 hist_top,bench_close_latency_cycles,542
 hist_top,bench_early_end_close_latency_cycles,541
 hist_top,bench_edge_close_latency_cycles,542
-hist_top,bench_idle_end_ns,57916
-hist_top,bench_idle_start_ns,6447
+hist_top,bench_idle_end_ns,57829
+hist_top,bench_idle_start_ns,6360
 hist_top,bench_photons_per_cycle,4
-hist_top,bench_sustained_end_ns,108245
-hist_top,bench_sustained_start_ns,7673
-hist_top,cell_area_um2,273739
+hist_top,bench_sustained_end_ns,107062
+hist_top,bench_sustained_start_ns,6621
+hist_top,cell_area_um2,274112
 hist_top,core_area_um2,5.44141e+06
 hist_top,die_area_um2,5.54665e+06
 hist_top,excepted_endpoints,32
 hist_top,exceptions,6
-hist_top,hold_slack_ns,0.078193
+hist_top,hold_slack_ns,0.067633
 hist_top,max_delays_ns,8.7
 hist_top,period_ns,8.7
-hist_top,power_mw,185.923
-hist_top,setup_slack_ns,0.395634
-hist_top,synth_cells,11643
-hist_top,timed_endpoints,13973
-hist_top,wire_length_um,1.30961e+06
+hist_top,power_mw,187.531
+hist_top,setup_slack_ns,0.331754
+hist_top,synth_cells,11677
+hist_top,timed_endpoints,13959
+hist_top,wire_length_um,1.30445e+06
 hist_top_eco1,bench_close_latency_cycles,542
 hist_top_eco1,bench_early_end_close_latency_cycles,541
 hist_top_eco1,bench_edge_close_latency_cycles,542

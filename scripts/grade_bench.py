@@ -21,7 +21,9 @@ ROOT = Path(__file__).resolve().parent.parent
 DESIGN = ROOT / "designs/hist_top_125.json"
 WRAPPER = ROOT / "tests/grade/hist_tb_125.sv"
 ENCODER_INTERVAL = 125
-BUILD_TIMEOUT = 1200
+# Beside sign-off runs and the masking build, the build of the whole top
+# ran past 20 minutes; one that has not ended after half an hour fails.
+BUILD_TIMEOUT = 1800
 
 # Verilator's own notices after $finish, which are not bench output
 TOOL_LINE = re.compile(r"^- (.*: Verilog \$finish|S i m u l a t i o n   R e p o r t|Verilator: )")

@@ -8,6 +8,6 @@ GRADE_ARGS ?=
 .PHONY: grade-bench
 
 # Every bench run at 8.00 ns with an encoder sample every 125 cycles, on the
-# grade's sources (ECO 1's copy with the grade's own patches)
+# grade's sources (the release's with the grade's patch)
 grade-bench: grade-src
 	$(PYTHON) scripts/grade_bench.py $(GRADE_ARGS)
