@@ -1,0 +1,152 @@
+.. ===========================================================================
+.. release_1.4.rst : mended top, new layouts of both levels and the grade
+.. ===========================================================================
+
+==========================
+Release 1.4 of the block
+==========================
+
+1. Release
+==========
+
+Release 1.4 mends five functional faults of the top (``runs/top_faults.rst``)
+and lays out both levels anew from the RTL. ECO 1's RTL and testbench
+changes (``STATUS`` bit 6) are part of the sources, so ``make`` builds the
+release directly from ``rtl/``. Releases 1.1 and 1.2 are built by commit
+fa7852f, where ECO 1's scripts and patches (``eco/eco1``, ``flow/eco1.mk``,
+``signoff/hist_top_eco1.toml``) run; they stay in the tree for that record,
+outside the build and CI.
+
+Besides the RTL, the release changes the following.
+
+==========================================  ===============================================
+Change                                      Reason
+==========================================  ===============================================
+partition outputs get 4.8 ns outside        the top's side of the record and status paths
+(``constraints/hist_chan.sdc``), handed     took 4.45 to 4.55 ns in release 1.2, which the
+off in ``constraints/hist_chan_budget.tcl``  old 3.5 ns budget did not protect
+scan chain guard by the reset ports         the guard's name pattern matched no flop
+(``flow/common/scan_stitch.tcl``)           (``runs/top_faults.rst``, section 3)
+top ports from release 1.2's shapes         the block stays a drop-in for release 1.2
+(``constraints/hist_top_pins.tcl``)
+AXI and table gates among their sinks,      planned for the next rebuild in release 1.3
+root gates FIRM (``clock_setup.tcl``)       (the ``clk_axi`` gate stood 446 um from the centre)
+SRAM-input nets kept by the slow-driver     section 2.1
+step, nets over 2.0 ns always sized,
+hold repaired to 0.10 ns, second ECO round
+late SRAM lifted ahead of its leaf buffer   section 2.2
+(``eco/hist_top_balance.tcl``)
+slow-driver step and sign-off's RC          section 2.3
+factors in the top's ECO
+==========================================  ===============================================
+
+2. Closure
+==========
+
+2.1 Partition
+-------------
+
+The partition laid out to the new budget missed setup by 0.271 ns in the
+ECO's extraction, inside the matched filter (``u_filter/product_even[86]``),
+which the ECO's slow-driver step mended (+0.781 ns). That step also put a
+buffer beside an ``sg13g2_a21oi_2`` that drove 297 fF of write data wire
+and resized its ``buf_2`` load, which took 1.17 ns off the path into
+``u_bank_even/u_mem1`` ``A_DIN[25]`` and left it 0.149 ns short of hold at
+the slow corner. The SRAMs want up to 1.0 ns of hold there, which the slow
+edges give. Nets that reach an SRAM input through buffers alone are now left
+to the electrical repair while under 2.0 ns of transition. Sign-off then
+read that pin at -0.022 ns at the fast corner, and 14 pins over the slew
+limit (2.81 ns on ``mem_write_addr[5]``, a net that ``repair_design`` had
+left at 2.52 ns in the flow's extraction). Nets over 2.0 ns are now sized
+whatever their slack, hold is repaired to 0.10 ns, as the grade had done
+for the same SRAM inputs, and the ECO runs a second time on its routed
+result when its extracted report still shows a hold miss or an electrical
+violation. On the final partition the first round sufficed.
+
+===============================  =========  =========  =====================
+ECO                              Setup      Hold       Electrical
+===============================  =========  =========  =====================
+first (flow extraction)          +0.781 ns  -0.185 ns  2 slew
+SRAM nets kept (sign-off)        +0.374 ns  -0.022 ns  14 slew pins over
+final (sign-off)                 +0.374 ns  +0.028 ns  none
+===============================  =========  =========  =====================
+
+The grade's partition went through the same scripts. Its DEF after the
+ECO is byte-equal in all three versions, so its layout repeats.
+
+2.2 Clock balance
+-----------------
+
+The grade's top was built first. Its clock balance left the point FIFO's
+clock pins 0.22 ns late in the first round; they share a leaf buffer with
+flops, so the balance could only delay the partition branches, and the
+FIFO moved with them: +0.133, +0.155, +0.103 and +0.119 ns over four
+rounds against the 0.10 ns target. A late SRAM on such a leaf is now moved
+onto the net that drives the leaf, within the fanout limit of 8. The
+FIFO then came to -0.052 ns in one round on the grade's top and within
+0.10 ns on the release's.
+
+2.3 Top
+-------
+
+The release's top ECO, timed at nominal RC, read +0.127 ns. Sign-off read
+-0.121 ns from ``m_axis_tready`` to ``u_merger/m_axis_tdata[6]``, where an
+``sg13g2_a21oi_2`` drove 162 fF at 1.06 ns of transition (0.90 ns of
+delay). The top's ECO now runs the partition's slow-driver step and reads
+its extraction with sign-off's capacitance factors (``ECO_RC_SCALE``), as
+the grade's did. Sign-off then read +0.332 ns setup and +0.068 ns hold.
+
+The grade's top improved from -0.317 to -0.032 ns with the same step. Its
+three remaining endpoints run through an ``sg13g2_a22oi_1`` that drives
+31 fF at 0.44 ns, under the step's 0.50 ns threshold, and stay open.
+
+3. Verdicts
+===========
+
+The sign-off verdicts of the release's layouts are given in the following
+table. Each run read the layouts of the working build, built by ``make
+chan-place chan-backend``, ``make top-place top-backend`` and their
+``GRADE=125`` twins.
+
+======================  ==========================================================
+Configuration           Verdict
+======================  ==========================================================
+``hist_chan``           SIGNOFF PASS, 29 checks (``--record`` run)
+``hist_top``            SIGNOFF OPEN, 29 checks pass, mutants open (``tool:``, 25 of 30), ``--record`` run
+``hist_chan_125``       SIGNOFF PASS, 29 checks (``--record`` run)
+``hist_top_125``        FAIL on ``slack`` (-0.032 ns), mutants open (``tool:``)
+======================  ==========================================================
+
+4. Own checks
+=============
+
+The project's own checks on the release's layouts gave the figures in the
+following table, from ``build/handoff`` and the routed databases.
+
+==============================================  ======================================
+Check                                           Result
+==============================================  ======================================
+``make handoff``                                pass; port budgets within 1.7 ps of
+                                                sign-off's, top Liberty clock paths
+                                                within 0.02 ns of flat
+``make flat-timing``                            setup +0.332 ns (slow), hold +0.028 ns
+                                                (fast, func) and +0.068 ns (shift)
+``make clock-report``                           insertion 2.674 ns, skew 0.325 ns
+                                                (slow); 1.233 ns and 0.228 ns (fast)
+``make hold-area``                              1.57% partition, 3.46% top
+``make idle-power``                             7.85% (7.76 of 98.82 mW)
+``make scan-shift-top``                         all ten chains pass at 25 MHz
+``make reset-xsim``                             pass
+``make masking-checks``                         pass on all 12 bench runs
+``make chan-check``, ``make top-check``         clean
+``make scan-guard-cases``                       four cases pass
+``make GRADE=125 scan-shift-top``               all ten chains pass
+``make GRADE=125 chan-check top-check``         clean
+==============================================  ======================================
+
+5. Not run
+==========
+
+A clean-clone ``make signoff`` was not run for release 1.4. The grade's
+hand-off, flat timing, clock report, hold-buffer area and idle power were
+not run. The stricter antenna deck was not run on either GDS.
