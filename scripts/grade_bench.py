@@ -22,8 +22,9 @@ DESIGN = ROOT / "designs/hist_top_125.json"
 WRAPPER = ROOT / "tests/grade/hist_tb_125.sv"
 ENCODER_INTERVAL = 125
 # Beside sign-off runs and the masking build, the build of the whole top
-# ran past 20 minutes; one that has not ended after half an hour fails.
-BUILD_TIMEOUT = 1800
+# with the release 1.4 bench ran past 30 minutes; one that has not ended
+# after an hour fails.
+BUILD_TIMEOUT = 3600
 
 # Verilator's own notices after $finish, which are not bench output
 TOOL_LINE = re.compile(r"^- (.*: Verilog \$finish|S i m u l a t i o n   R e p o r t|Verilator: )")

@@ -76,9 +76,9 @@ def main():
         command += [str(path) for path in models + [CLOCK_GATE] + files + [CHECKS] + own_checks]
         command += [str(ROOT / name) for name in bench["files"]]
         # Beside the rest of continuous integration on a loaded machine, the
-        # build of the whole top ran past 15 minutes; one that has not ended
-        # after half an hour fails.
-        result = run(command, args.work / "build.log", 1800, cwd=ROOT)
+        # build of the whole top ran past 15 minutes, and the grade's build of
+        # the same bench past 30; one that has not ended after an hour fails.
+        result = run(command, args.work / "build.log", 3600, cwd=ROOT)
         image = objects / "bench"
         if result.returncode != 0 or not image.is_file():
             print(result.stdout[-3000:])
