@@ -110,7 +110,8 @@ def main():
         command = ["verilator", "--binary", "--timing", "--timescale", bench["timescale"],
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
                    "--top-module", "hist_tb_125", "--Mdir", str(objects), "-o", "bench",
-                   "--build-jobs", str(args.jobs)]
+                   "--build-jobs", str(args.jobs), "--output-split", "20000", "--output-split-cfuncs", "1000",
+                   "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
         command += [str(path) for path in models + [CLOCK_GATE] + files + bench_files + [WRAPPER]]
         result = run(command, work / "build.log", BUILD_TIMEOUT, cwd=ROOT)
         image = objects / "bench"

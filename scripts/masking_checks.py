@@ -72,7 +72,8 @@ def main():
         command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
                    "--top-module", bench["top"], "--Mdir", str(objects), "-o", "bench",
-                   "--build-jobs", str(args.jobs)]
+                   "--build-jobs", str(args.jobs), "--output-split", "20000", "--output-split-cfuncs", "1000",
+                   "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"]
         command += [str(path) for path in models + [CLOCK_GATE] + files + [CHECKS] + own_checks]
         command += [str(ROOT / name) for name in bench["files"]]
         # Beside the rest of continuous integration on a loaded machine, the
