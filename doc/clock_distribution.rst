@@ -46,7 +46,7 @@ top in section 7.1 shows where the built tree departs from this plan:
   notes*, section 12.4.
 * The four partition branch nets run on Metal2 and Metal3, where the
   double-width rule does not apply. They are the same length within 5%.
-* The ``clk_axi`` gate stands at (1,765, 1,026) um, beside its tree's first
+* The ``clk_axi`` gate stands at (1,760, 1,004) um, beside its tree's first
   buffer. Its branch meets the balance of section 2.
 
 Every gate's test enable comes from ``scan_en`` through the scan enable
@@ -104,16 +104,15 @@ parasitics, so that the partition branches carry their full wire. Sinks are
 grouped by partition, by top branch and by SRAM in section 7.3, at the slow,
 typical and fast corners.
 
-At the slow corner (``make clock-distribution`` on the layouts of commit
-b8b0c03) the insertion is 2.458 ns against the specification's 5.1 ns and
-the skew over every sink of the core domain 0.416 ns against 0.7 ns. The
-largest transition at a sink is 0.084 ns. The earliest sink is a register of
-the ``clk_axi`` branch, ``u_regs/fire_offset[49]`` (2.042 ns), and the latest
-a partition flop, ``u_chan1/u_bank_even/epoch[7]`` (2.458 ns), at the end of
-the partition's own spread of 0.238 ns. ``make clock-report`` gives each top
-branch's mean against the partitions' mean flop arrival, flat: every branch
-lies within 0.050 ns of it at the slow corner, and on the same side at the
-fast corner (section 4.3).
+At the slow corner (``make clock-distribution`` on the layouts of release
+1.4) the insertion is 2.674 ns against the specification's 5.1 ns and the
+skew over every sink of the core domain 0.325 ns against 0.7 ns. The largest
+transition at a sink is 0.117 ns. The earliest sink is a register of the
+datapath branch, ``u_fanout3/cfg_threshold[8]`` (2.349 ns), and the latest a
+partition flop, ``u_chan0/u_bank_odd/read_word0[19]`` (2.674 ns), at the end
+of the partition's own spread of 0.178 ns. ``make clock-report`` gives each
+top branch's mean against the partitions' mean flop arrival, flat: every
+branch lies ahead of it at both the slow and the fast corner (section 4.3).
 
 3. Root gating
 ==============
@@ -121,13 +120,13 @@ fast corner (section 4.3).
 Each partition branch passes its root gate and a branch buffer before the
 balanced tree of the partition begins at its pin. Section 7.4 gives the
 arrival at each gate's clock input, the gate's own delay and the arrival
-behind each partition pin. At the slow corner a partition gate takes 0.18
-to 0.19 ns, against 0.18 ns for the buffer that starts the ungated branch,
+behind each partition pin. At the slow corner a partition gate takes 0.166
+to 0.168 ns, against 0.183 ns for the buffer that starts the ungated branch,
 so the gating adds no delay ahead of the partitions over an ungated root.
-Of the 0.51 to 0.54 ns from a gate's input to the first cells behind its
-partition pin, the rest is the ``sg13g2_buf_4`` that the balance pass added
-to every partition branch, the branch buffer and its 320 to 330 um of
-wire.
+Of the 0.708 to 0.721 ns from a gate's input to the first cells behind its
+partition pin, the rest is the ``sg13g2_dlygate4sd1_1`` and
+``sg13g2_buf_4`` that the balance pass added to every partition branch, the
+branch buffer and its 318 to 333 um of wire (section 7.1).
 
 4. Partition latency budget
 ===========================
@@ -146,12 +145,13 @@ partition ECO.
 The latency is taken with the clock pin driven by an ``sg13g2_buf_16``, the
 branch buffer that the top puts in each partition branch, and counts from
 that buffer's output. The partition's constraints drive every input with an
-``sg13g2_buf_4``, which stands for an unknown neighbour. With that driver the
-clock took 0.17 to 0.20 ns from the pin to the first tree cells at the slow
-corner, against 0.04 to 0.07 ns with the branch buffer, and 0.06 to 0.08 ns
-from the top's branch buffer output when timed flat. Until the fourth pass
-the budget was taken with the ``sg13g2_buf_4`` and counted from the pin, and
-it put the partition flops about 0.13 ns later than flat timing found them.
+``sg13g2_buf_4``, which stands for an unknown neighbour. With the branch
+buffer the clock takes 0.04 to 0.06 ns from the pin to the first tree cells
+at the slow corner, and 0.05 to 0.08 ns from the top's branch buffer output
+when timed flat (``make clock-distribution``). With the ``sg13g2_buf_4`` it
+took 0.17 to 0.20 ns in the fourth pass. Until then the budget was taken
+with the ``sg13g2_buf_4`` and counted from the pin, and it put the partition
+flops about 0.13 ns later than flat timing found them.
 
 4.2 Placements against the budget
 ---------------------------------
@@ -160,10 +160,10 @@ Section 7.6 compares the budget with the partition timed alone on the
 sign-off extraction, with the same driver at its clock pin, and with each
 of the four placements timed flat. The sign-off extraction reads the slow
 corner with about 12% more capacitance than the flow's, so at the slow
-corner the partition alone comes out 0.022 to 0.034 ns later than the
+corner the partition alone comes out 0.021 to 0.036 ns later than the
 budget, and the placements, whose first cells see the slew of the top's
-branch net, 0.053 to 0.070 ns later. At the fast corner all lie within
-0.023 ns of it. The placements differ from each other by less than 0.01 ns,
+branch net, 0.054 to 0.074 ns later. At the fast corner all lie within
+0.025 ns of it. The placements differ from each other by less than 0.01 ns,
 because every partition pin is reached through a branch of the same length.
 
 4.3 How the top builds to it
@@ -177,11 +177,12 @@ estimates. The balance pass (``make top-balance``) measures the same on the
 routed top in the flow's extraction and resizes, removes or adds root
 stages, and where a top branch cannot be made earlier it delays the four
 partition branches alike. On the final top it met 0.10 ns after two rounds,
-at most +0.057 ns off in the flow's extraction.
+at most +0.074 ns off in the flow's extraction with sign-off's capacitance
+factors.
 
 Timed flat on the sign-off extraction (``make clock-report``), the top
-branches lie 0.039 ns ahead of the partitions' mean flop arrival (2.380 ns)
-to 0.004 ns after it at the slow corner, and 0.005 to 0.050 ns ahead of it
+branches lie 0.019 to 0.086 ns ahead of the partitions' mean flop arrival
+(2.550 ns) at the slow corner, and 0.021 to 0.087 ns ahead of its 1.138 ns
 at the fast corner. Until the fourth pass the budget was taken with the
 partition's ``sg13g2_buf_4`` at the pin and the pass aimed at the middle of
 the budget's minimum and maximum, and flat the top's flops arrived 0.22 to
@@ -198,9 +199,10 @@ workload and idle runs. The tree is every buffer, delay cell, dummy load and
 gate that the query of section 7.1 finds on the clock nets, and its power
 includes the switching of the clock wire and of the sink clock pins, which
 the timer books to the driving cell. The flops' own clock power is counted
-with the flops. On the layouts of commit b8b0c03 the tree draws 40.9% of
-the block's standard-cell power in the workload run and 50.8% of it in
-idle, where the trunk, the ungated branch and ``clk_axi`` keep running. The
+with the flops. On the layouts of release 1.4 the tree draws 41.1% of the
+block's standard-cell power in the workload run and 50.9% of it in idle,
+where the trunk, the ungated branch and ``clk_axi`` keep running
+(``make clock-distribution``, from the runs of ``make idle-power``). The
 power runs are the sign-off command's, at the typical corner, which is the
 corner that the specification names for power.
 

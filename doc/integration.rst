@@ -170,32 +170,33 @@ fails in any of the following cases:
 - any other constraint, as the timer holds it, differs from those that
   sign-off read.
 
-The comparison on the layouts of release 1.1 (built from commit b8b0c03)
-gave the figures in the following table, from ``make handoff`` against the
-whole sign-off runs of both levels. Every budget came within 2.8 ps of
-sign-off's in the partition and 1.2 ps in the top. In the partition the
-``clk`` pin lies 0.0233 ns after the mean at every corner. In the top, the
-``clk`` pin lies within 0.7 ps of the mean, and for ``clk_axi`` sign-off
-takes ``u_regs/coef_low[15]`` at every corner, 28 ps ahead of the mean,
-because the AXI registers' arrivals leave a gap there, so the SDC names that
+The comparison on the layouts of release 1.4 gave the figures in the
+following table, from ``make handoff`` against the whole sign-off runs of
+both levels. Every budget came within 1.7 ps of sign-off's in the partition
+and 1.0 ps in the top. The ``clk`` pin lies 0.0130 ns after the mean at
+every corner in the partition, in both modes, and in the top 0.0029 ns
+before it in ``func`` and 0.0145 ns before it in ``shift``. The SDC takes
+these distances as named offsets. For ``clk_axi`` sign-off takes
+``u_regs/window_addr[7]`` at every corner, 17.3 to 18.6 ps ahead of the
+mean, because no AXI register arrives nearer to it, so the SDC names that
 pin as it stands.
 
 =========  =====  ===============  ========  ========  ========  ========
 Level      Mode   Corner           Setup,    Setup,    Hold,     Hold,
                                    sign-off  hand-off  sign-off  hand-off
 =========  =====  ===============  ========  ========  ========  ========
-hist_chan  func   slow_1p08V_125C    0.3923    0.3907    0.1130    0.1130
-hist_chan  func   typ_1p20V_25C      2.2495    2.2485    0.0685    0.0685
-hist_chan  func   fast_1p32V_m40C    3.2681    3.2688    0.0312    0.0312
-hist_chan  shift  slow_1p08V_125C   19.1923   19.1907    0.4290    0.4290
-hist_chan  shift  typ_1p20V_25C     21.0495   21.0485    0.2175    0.2175
-hist_chan  shift  fast_1p32V_m40C   22.0681   22.0688    0.0964    0.0964
-hist_top   func   slow_1p08V_125C    0.3956    0.3964    0.3251    0.3251
-hist_top   func   typ_1p20V_25C      1.8247    1.8241    0.1681    0.1681
-hist_top   func   fast_1p32V_m40C    2.6253    2.6250    0.0782    0.0782
-hist_top   shift  slow_1p08V_125C   22.6925   22.6925    0.3251    0.3251
-hist_top   shift  typ_1p20V_25C     24.6327   24.6317    0.1870    0.1870
-hist_top   shift  fast_1p32V_m40C   25.7594   25.7582    0.0898    0.0898
+hist_chan  func   slow_1p08V_125C    0.3740    0.3740    0.1632    0.1632
+hist_chan  func   typ_1p20V_25C      2.5589    2.5593    0.0760    0.0760
+hist_chan  func   fast_1p32V_m40C    2.9604    2.9599    0.0276    0.0276
+hist_chan  shift  slow_1p08V_125C   19.9612   19.9608    0.3221    0.3212
+hist_chan  shift  typ_1p20V_25C     21.4901   21.4896    0.2188    0.2180
+hist_chan  shift  fast_1p32V_m40C   22.3379   22.3385    0.1246    0.1246
+hist_top   func   slow_1p08V_125C    0.3318    0.3322    0.2782    0.2782
+hist_top   func   typ_1p20V_25C      1.7764    1.7764    0.1547    0.1547
+hist_top   func   fast_1p32V_m40C    2.6023    2.6026    0.0676    0.0676
+hist_top   shift  slow_1p08V_125C   21.9243   21.9247    0.2783    0.2783
+hist_top   shift  typ_1p20V_25C     24.1616   24.1621    0.1547    0.1547
+hist_top   shift  fast_1p32V_m40C   25.4744   25.4753    0.0676    0.0676
 =========  =====  ===============  ========  ========  ========  ========
 
 Times are in ns.
@@ -264,9 +265,10 @@ The specification's static IR-drop limit of 3% per rail is shared between the
 levels, because a cell in a partition sees the drops of both grids in series:
 2.0% (21.6 mV at 1.08 V) inside a partition and 1.0% (10.8 mV) in the top,
 counted from the block's TopMetal2 pins. The drop in the SoC grid up to those
-pins must be budgeted by the SoC on top of the 3%. The sign-off runs of the
-layouts of commit b8b0c03 read 0.13% in the partition and 0.10% in the
-top.
+pins must be budgeted by the SoC on top of the 3%. The sign-off runs of
+release 1.4 (``make chan-signoff``, ``make top-signoff``) read at most
+0.098417% (1.18 mV) in the partition and 0.10483% (1.26 mV) in the top,
+both on VDD.
 
 9. Floorplan and keep-outs
 ==========================
@@ -303,22 +305,22 @@ the buffer stands further away. The constraints and the views assume that an
 ``sg13g2_buf_4`` drives the port, and the SoC's clock driver must be at least
 as strong. The load of the port and the shortest and longest clock paths
 inside the block are given in section 12.4 for each corner, from the block's
-Liberty model. Measured flat from the port, the block's registers and SRAMs
-are clocked 2.04 to 2.46 ns after ``clk`` at the slow corner and 0.90 to
-1.14 ns at the fast corner, as given in *Histogrammer: clock distribution*,
-section 7.3.
+Liberty model. Measured flat from the port (``make clock-distribution``),
+the block's registers and SRAMs are clocked 2.35 to 2.67 ns after ``clk`` at
+the slow corner and 1.01 to 1.23 ns at the fast corner, as given in
+*Histogrammer: clock distribution*, section 7.3.
 
 The timing model writer takes the clock tree paths of a clock port from the
 clock defined on that port alone, so it leaves out the registers of the
 generated ``clk_axi``, and for a sink inside a partition it writes the path
-to the partition's clock pin without the partition's own tree. The top's
-views of release 1.1 therefore give a longest path of 1.155 ns at the slow
-corner, shorter than the shortest (2.030 ns), and must not be used to
-balance the SoC's tree: the flat figures above apply to that release. From
-release 1.2 the hand-off writes both paths of ``clk`` in each delivered top
-view (rise and fall) from flat timing of both levels' hand-off netlists and
-SPEF, with an ``sg13g2_buf_4`` driving the port, and fails when a view
-differs from flat timing by more than 0.02 ns (``scripts/handoff_clock_paths.py``).
+to the partition's clock pin without the partition's own tree. On release
+1.4 it wrote a longest path of 1.355 ns at the slow corner, shorter than the
+shortest (2.254 ns), in ``make handoff``. The hand-off therefore writes both
+paths of ``clk`` in each delivered top view (rise and fall) from flat timing
+of both levels' hand-off netlists and SPEF, with an ``sg13g2_buf_4`` driving
+the port, and fails when a view differs from flat timing by more than
+0.02 ns (``scripts/handoff_clock_paths.py``). In the delivered views of
+release 1.4 every path matches flat timing within 0.1 ps.
 
 11. State of the views
 ======================
@@ -326,15 +328,18 @@ differs from flat timing by more than 0.02 ns (``scripts/handoff_clock_paths.py`
 Both levels are routed to GDS and repaired by a scripted ECO. The LEF and
 Liberty of each level are written one corner per session from its routed
 database, the netlists and SPEF of both levels come from the sign-off
-extraction, and the SDC is written for the hand-off (section 4.1). The
-top's Liberty clock tree paths are then written from flat timing (section
-10). The views are those of release 1.2 (``runs/release_1.2.rst``): the
-partition of release 1.1, built from commit b8b0c03, and the top of release
-1.1 with ECO 1 (``STATUS`` bit 6) made by the scripts of commit 6bf6bc1 on
-spare cells alone. Every sign-off configuration of release 1.2 ends SIGNOFF
-PASS. ECO 1 used seven of the top's 160 spare cells; the rest and the
-partition's stay free for later metal-only ECOs (specification, section
-10.4), found with ``get_cells spare_*``.
+extraction, and the SDC is written for the hand-off (section 4.1). The top's
+Liberty clock tree paths are then written from flat timing (section 10). The
+views are those of release 1.4 (*Release 1.4*, section 3). Both levels were
+laid out from the sources, in which ECO 1 (``STATUS`` bit 6) is part of the
+RTL, by ``make chan-place chan-backend`` and ``make top-place top-backend``.
+The partition's sign-off run ends SIGNOFF PASS. The top's ends SIGNOFF OPEN,
+because its mutant check caught 25 of 30 mutants against 26 needed. That
+item stays listed in ``signoff/pending`` as a fault of the command, and the
+top's other 29 checks pass. No spare cell is used in either routed layout,
+so the top's 160 spare cells and the partition's 200 stay free for later
+metal-only ECOs (specification, section 10.4), found with
+``get_cells spare_*``.
 
 12. Figures
 ===========

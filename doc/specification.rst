@@ -557,8 +557,10 @@ beside every SRAM input whose transition exceeds 80% of that limit, and sizes
 every driver that switches slower than 0.5 ns on a path under 1.0 ns of
 setup slack for its load (at most 40 fF a unit of drive), or buffers it
 where the kit has no larger size (``eco/sram_inputs.tcl``,
-``eco/slow_drivers.tcl``). These took the partition's setup slack from
-+0.012 ns to +0.392 ns at sign-off (*Release 1.1*, section 2.2).
+``eco/slow_drivers.tcl``). On release 1.4 these took the partition's setup
+slack from -0.271 ns to +0.780 ns in the ECO's own extraction
+(``make chan-eco``), and sign-off reads +0.374 ns (*Release 1.4*,
+section 2.1).
 
 10. Floorplan
 =============
@@ -795,19 +797,21 @@ site. Their sites are chosen on every fifth row, every 20 um along it and
 10 um inside its ends. Farthest-point seeds are refined by k-means over those
 sites, so the groups spread evenly over the rows, the partition's bank
 channels and readout band included. The counts are given in the following
-table, against the routed level's own cells on the layouts of release 1.1
-(filler, tap and antenna cells and macros left out).
+table, against the routed level's own cells on the layouts of release 1.4
+(``make chan-backend``, ``make top-backend``), with filler, tap and antenna
+cells and macros left out and the spares counted. The distance to the
+nearest group is that between the chosen sites, as the placement step
+reports it (``make chan-place``, ``make top-place``).
 
 =========  ======  =====  ============  ==============  ======================
 Level      Groups  Cells  Level cells   Share of cells  Nearest group (um)
 =========  ======  =====  ============  ==============  ======================
-Partition      20    200        18,852  1.1%            69 to 208, mean 155
-Top            16    160        13,753  1.2%            156 to 300, mean 203
+Partition      20    200        19,262  1.0%            69 to 208, mean 155
+Top            16    160        14,637  1.1%            156 to 300, mean 203
 =========  ======  =====  ============  ==============  ======================
 
-ECO 1 (release 1.2) uses seven of the top's spare cells: the ``nand2`` and
-``buf`` of group 09, the ``buf`` of groups 10, 12 and 13, and the ``nor2``
-and ``mux2`` of group 14 (``runs/eco1.rst``).
+No spare cell is in use on the layouts of release 1.4. Every spare gate's
+output is unconnected, and its inputs sit on its own group's tie nets alone.
 
 The gates, the tie cells and the tie nets are ``dont_touch``, so repair
 leaves them alone, and their supply pins are joined when they are created,
