@@ -16,6 +16,21 @@ set slow_transition 0.50
 set slow_slack      1.00
 set unit_load       40e-15
 
+# Kinds that the kit has in one size only (sg13g2_a22oi_1, o21ai_1, nand3_1
+# and others) cannot be sized, and the rule above gives them a buffer only
+# over 40 fF. On the 125 MHz grade's top, sg13g2_a22oi_1 gates drove 26 to
+# 37 fF at 0.31 to 0.52 ns of transition on the three paths from
+# m_axis_tready that sign-off read 0.010 to 0.032 ns short. A level that
+# sets ECO_WEAK_TRANSITION gives such a driver a buffer beside it from
+# 20 fF of load, once its transition exceeds that value on a path under
+# weak_slack of setup slack. Below 20 fF the buffer costs more than it
+# saves: on that top, a buf_4 beside an a22oi_1 that drove 5 fF added
+# 0.24 ns and left tdata[62] 0.005 ns short. Levels without the setting
+# keep the rule above alone.
+set weak_transition [expr {[info exists ::env(ECO_WEAK_TRANSITION)] && $::env(ECO_WEAK_TRANSITION) ne "" ?
+  $::env(ECO_WEAK_TRANSITION) : "INF"}]
+set weak_slack      0.30
+
 # A net that reaches an SRAM input through buffers alone is left as it is
 # while its transition stays under 2.0 ns, 80% of the kit's limit. The
 # SRAMs want up to 1.0 ns of hold at the slow corner, which the slow edges
@@ -46,6 +61,15 @@ proc reaches_macro {net depth} {
   return 0
 }
 
+proc single_size {kind strength} {
+  foreach candidate {1 2 4 8 16} {
+    if {$candidate != $strength && [[ord::get_db] findMaster ${kind}_$candidate] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set db  [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set slow_nets {}
@@ -63,7 +87,13 @@ foreach net [$block getNets] {
   set pin [sta::find_pin [$driver getName]]
   set slack [get_property $pin slack_max]
   set slew  [get_property $pin slew_max]
-  if {$slack eq "INF" || $slew < $slow_transition || ($slack > $slow_slack && $slew < $kept_transition)} {
+  if {$slack eq "INF"} {
+    continue
+  }
+  set slow [expr {$slew >= $slow_transition && ($slack <= $slow_slack || $slew >= $kept_transition)}]
+  set weak [expr {$weak_transition ne "INF" && $slew >= $weak_transition && $slack < $weak_slack &&
+                  [single_size $kind $strength]}]
+  if {!$slow && !$weak} {
     continue
   }
   if {$slew < $kept_transition && [reaches_macro $net 4]} {
@@ -74,13 +104,19 @@ foreach net [$block getNets] {
   foreach corner $::env(CORNERS) {
     set load [expr {max($load, [sta::Net_capacitance [sta::find_net [$net getName]] [sta::find_scene $corner] max])}]
   }
-  lappend slow_nets [list $net $inst $kind $strength $load]
+  if {$weak && $load < $unit_load / 2} {
+    set weak 0
+    if {!$slow} {
+      continue
+    }
+  }
+  lappend slow_nets [list $net $inst $kind $strength $load $weak]
 }
 
 set resized 0
 set buffered 0
 foreach entry $slow_nets {
-  lassign $entry net inst kind strength load
+  lassign $entry net inst kind strength load weak
   set size $strength
   foreach candidate {1 2 4 8 16} {
     if {$candidate > $strength && [$db findMaster ${kind}_$candidate] ne "NULL"} {
@@ -94,7 +130,7 @@ foreach entry $slow_nets {
     replace_cell [$inst getName] ${kind}_$size
     incr resized
   }
-  if {$load >= $size * $unit_load && ![string match sg13g2_buf* $kind]} {
+  if {($weak || $load >= $size * $unit_load) && ![string match sg13g2_buf* $kind]} {
     set box [[$net getFirstOutput] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -104,4 +140,8 @@ foreach entry $slow_nets {
     incr buffered
   }
 }
-puts "ECO: [llength $slow_nets] slow setup path drivers, $resized resized, $buffered given a buffer beside them, $kept into SRAM inputs kept"
+set weak_count 0
+foreach entry $slow_nets {
+  incr weak_count [lindex $entry 5]
+}
+puts "ECO: [llength $slow_nets] slow setup path drivers ($weak_count of one-size kinds over $weak_transition ns), $resized resized, $buffered given a buffer beside them, $kept into SRAM inputs kept"

@@ -28,6 +28,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8000
 # corners' latencies. A larger margin keeps repair working on the merger.
 export SETUP_SLACK_MARGIN = 0.30
 
+# The ECO buffers one-size gates on near-critical paths from 0.25 ns of
+# transition (eco/slow_drivers.tcl): sign-off read the three paths from
+# m_axis_tready 0.010 to 0.032 ns short, each through an sg13g2_a22oi_1 at
+# 0.31 to 0.52 ns, which neither sizing nor the 40 fF rule reaches.
+export ECO_WEAK_TRANSITION = 0.25
+
 # The flow's estimates take sign-off's RC corners, as the partition's do
 # (flow/common/rc_corners.tcl).
 export LAYER_PARASITICS_FILE = $(GRADE_ROOT)/flow/common/rc_corners.tcl
