@@ -92,3 +92,6 @@ hist_top_125_r14_balance,top,balance,,,,,,,point FIFO +0.22 to +0.12 ns late thr
 hist_top_125_r14_eco_first,top,signoff,-0.317,-0.59,,0,,,grade top ECO without the slow-driver step; m_axis_tready to u_merger/m_axis_tdata[14]
 hist_top_125_r14_eco_final,top,signoff,-0.032,-0.07,0.054,0,0,,grade top with the slow-driver step; three endpoints through an sg13g2_a22oi_1 at 0.44 ns; frozen passes against the release 1.4 top
 hist_chan_125_r14,partition,signoff,0.123,0.00,0.080,0,0,,grade partition rebuilt with the release 1.4 scripts; DEF byte-equal to the build of the first ECO rule and to its trials
+hist_top_125_r14_weak_all,top,signoff,-0.005,-0.005,0.054,0,,,grade top ECO with buffers beside one-size gates from 0.25 ns at any load (45 nets); tdata[62] through a buf_4 beside an a22oi_1 that drove 5 fF (+0.24 ns)
+hist_top_125_r14_weak_floor,top,signoff,-0.0026,-0.0026,0.054,0,,,grade top ECO with the 20 fF floor on those buffers (24 nets); m_axis_tready to u_merger/m_axis_tdata[1]; kept
+hist_top_125_r14_slow_sizing,top,signoff,-0.033,-0.056,,0,,,gate sizing at the slow corner alone on the kept ECO's result (3 cells, 6 nets routed again); not kept

@@ -60,6 +60,27 @@ hist_top,setup_slack_ns,0.331754
 hist_top,synth_cells,11677
 hist_top,timed_endpoints,13959
 hist_top,wire_length_um,1.30445e+06
+hist_top_125,bench_close_latency_cycles,542
+hist_top_125,bench_early_end_close_latency_cycles,541
+hist_top_125,bench_edge_close_latency_cycles,542
+hist_top_125,bench_idle_end_ns,53176
+hist_top_125,bench_idle_start_ns,5848
+hist_top_125,bench_photons_per_cycle,4
+hist_top_125,bench_sustained_end_ns,98448
+hist_top_125,bench_sustained_start_ns,6088
+hist_top_125,cell_area_um2,285431
+hist_top_125,core_area_um2,5.44141e+06
+hist_top_125,die_area_um2,5.54665e+06
+hist_top_125,excepted_endpoints,32
+hist_top_125,exceptions,6
+hist_top_125,hold_slack_ns,0.053883
+hist_top_125,max_delays_ns,8
+hist_top_125,period_ns,8
+hist_top_125,power_mw,203.223
+hist_top_125,setup_slack_ns,-0.002603
+hist_top_125,synth_cells,11642
+hist_top_125,timed_endpoints,13959
+hist_top_125,wire_length_um,1.33375e+06
 hist_top_eco1,bench_close_latency_cycles,542
 hist_top_eco1,bench_early_end_close_latency_cycles,541
 hist_top_eco1,bench_edge_close_latency_cycles,542
