@@ -560,7 +560,10 @@ where the kit has no larger size (``eco/sram_inputs.tcl``,
 ``eco/slow_drivers.tcl``). On release 1.4 these took the partition's setup
 slack from -0.271 ns to +0.780 ns in the ECO's own extraction
 (``make chan-eco``), and sign-off reads +0.374 ns (*Release 1.4*,
-section 2.1).
+section 2.1). Both tops' ECOs run the same step. The 125 MHz grade's top
+also puts a buffer beside a gate that the kit has in one size once it
+switches slower than 0.25 ns on a path under 0.30 ns of setup slack and
+drives 20 fF or more (``ECO_WEAK_TRANSITION``).
 
 10. Floorplan
 =============

@@ -19,26 +19,28 @@ outside the build and CI.
 
 Besides the RTL, the release changes the following.
 
-==========================================  ===============================================
-Change                                      Reason
-==========================================  ===============================================
-partition outputs get 4.8 ns outside        the top's side of the record and status paths
-(``constraints/hist_chan.sdc``), handed     took 4.45 to 4.55 ns in release 1.2, which the
-off in ``constraints/hist_chan_budget.tcl``  old 3.5 ns budget did not protect
-scan chain guard by the reset ports         the guard's name pattern matched no flop
-(``flow/common/scan_stitch.tcl``)           (``runs/top_faults.rst``, section 3)
-top ports from release 1.2's shapes         the block stays a drop-in for release 1.2
+==============================================  ===============================================
+Change                                          Reason
+==============================================  ===============================================
+partition outputs get 4.8 ns outside            the top's side of the record and status paths
+(``constraints/hist_chan.sdc``), handed         took 4.45 to 4.55 ns in release 1.2, which the
+off in ``constraints/hist_chan_budget.tcl``     old 3.5 ns budget did not protect
+scan chain guard by the reset ports             the guard's name pattern matched no flop
+(``flow/common/scan_stitch.tcl``)               (``runs/top_faults.rst``, section 3)
+top ports from release 1.2's shapes             the block stays a drop-in for release 1.2
 (``constraints/hist_top_pins.tcl``)
-AXI and table gates among their sinks,      planned for the next rebuild in release 1.3
-root gates FIRM (``clock_setup.tcl``)       (the ``clk_axi`` gate stood 446 um from the centre)
-SRAM-input nets kept by the slow-driver     section 2.1
+AXI and table gates among their sinks,          planned for the next rebuild in release 1.3
+root gates FIRM (``clock_setup.tcl``)           (the ``clk_axi`` gate stood 446 um from the centre)
+SRAM-input nets kept by the slow-driver         section 2.1
 step, nets over 2.0 ns always sized,
 hold repaired to 0.10 ns, second ECO round
-late SRAM lifted ahead of its leaf buffer   section 2.2
+late SRAM lifted ahead of its leaf buffer       section 2.2
 (``eco/hist_top_balance.tcl``)
-slow-driver step and sign-off's RC          section 2.3
+slow-driver step and sign-off's RC              section 2.3
 factors in the top's ECO
-==========================================  ===============================================
+one-size gates buffered in the grade top's      section 2.3
+ECO (``ECO_WEAK_TRANSITION``)
+==============================================  ===============================================
 
 2. Closure
 ==========
@@ -97,8 +99,43 @@ its extraction with sign-off's capacitance factors (``ECO_RC_SCALE``), as
 the grade's did. Sign-off then read +0.332 ns setup and +0.068 ns hold.
 
 The grade's top improved from -0.317 to -0.032 ns with the same step. Its
-three remaining endpoints run through an ``sg13g2_a22oi_1`` that drives
-31 fF at 0.44 ns, under the step's 0.50 ns threshold, and stay open.
+three remaining endpoints ran from ``m_axis_tready`` through
+``sg13g2_a22oi_1`` gates that drove 26 to 37 fF at 0.31 to 0.52 ns. The
+kit has that kind in one size only, so sizing cannot reach it, and the
+step's buffer rule starts at 40 fF. The grade's ECO now puts a buffer
+beside such a gate on a path under 0.30 ns of slack once its transition
+exceeds 0.25 ns (``ECO_WEAK_TRANSITION``, set for the grade's top alone).
+At any load, the rule buffered 45 gates and sign-off read -0.005 ns at
+``u_merger/m_axis_tdata[62]``, where a new ``sg13g2_buf_4`` beside an
+``a22oi_1`` that had driven 5 fF added 0.24 ns. From 20 fF of load it
+buffered 24 gates, and sign-off read -0.0026 ns at one endpoint.
+
+A third round sized gates on that result in a session with the slow corner
+alone, where the generated ``clk_axi`` does not mix the corners' latencies.
+The resizer stopped on the ECO's global routes (``[ERROR RSZ-0074] Failed
+to build tree from global routes for pin 'u_merger/place6228/X'``) and,
+with sizing moved ahead of the incremental router, crashed in
+``grt::GlobalRouter::addDirtyNet``. After a fresh global route it resized
+three cells, from -0.080 to -0.077 ns in its own read, and sign-off then
+read -0.033 ns at three endpoints, so that round was dropped and its
+script is not in the tree.
+
+The rounds gave the sign-off figures in the following table.
+
+==========================================  ==========  ==========
+Grade top ECO                               Setup WNS   Setup TNS
+==========================================  ==========  ==========
+without the slow-driver step                -0.317 ns   -0.59 ns
+slow-driver step                            -0.032 ns   -0.072 ns
+one-size gates buffered, any load           -0.005 ns   -0.005 ns
+one-size gates buffered from 20 fF (kept)   -0.0026 ns  -0.0026 ns
+slow-corner sizing on the kept result       -0.033 ns   -0.056 ns
+==========================================  ==========  ==========
+
+The remaining path leaves the port through 0.88 ns of placement buffers to
+the merger's ready select, whose ``sg13g2_nand2_2`` drives 51 fF at
+0.26 ns, and four more buffers fan the decision out to the 64 output
+registers. It stays in ``signoff/pending`` with its figure.
 
 3. Verdicts
 ===========
@@ -114,7 +151,7 @@ Configuration           Verdict
 ``hist_chan``           SIGNOFF PASS, 29 checks (``--record`` run)
 ``hist_top``            SIGNOFF OPEN, 29 checks pass, mutants open (``tool:``, 25 of 30), ``--record`` run
 ``hist_chan_125``       SIGNOFF PASS, 29 checks (``--record`` run)
-``hist_top_125``        FAIL on ``slack`` (-0.032 ns), mutants open (``tool:``)
+``hist_top_125``        SIGNOFF OPEN, 29 checks pass, setup (-0.0026 ns) and mutants (``tool:``) open, ``--record`` run
 ======================  ==========================================================
 
 4. Own checks
@@ -142,11 +179,19 @@ Check                                           Result
 ``make scan-guard-cases``                       four cases pass
 ``make GRADE=125 scan-shift-top``               all ten chains pass
 ``make GRADE=125 chan-check top-check``         clean
+``make GRADE=125 handoff``                      pass; port budgets within 1.7 ps of
+                                                sign-off's
+``make GRADE=125 flat-timing``                  FAIL: setup -0.003 ns (slow), the
+                                                pending path; hold +0.054 ns (fast,
+                                                func) and +0.074 ns (shift)
+``make GRADE=125 clock-report``                 insertion 2.704 ns, skew 0.267 ns
+                                                (slow); 1.241 ns and 0.199 ns (fast)
+``make GRADE=125 hold-area``                    1.47% partition, 3.55% top
+``make GRADE=125 idle-power``                   8.16% (8.71 of 106.70 mW)
 ==============================================  ======================================
 
 5. Not run
 ==========
 
-A clean-clone ``make signoff`` was not run for release 1.4. The grade's
-hand-off, flat timing, clock report, hold-buffer area and idle power were
-not run. The stricter antenna deck was not run on either GDS.
+The stricter antenna deck was not run on either GDS. The grade's own
+checks ran on its final top, after its ``--record`` run.

@@ -86,13 +86,14 @@ GRADE=125 ...` builds it into folders of its own (`build/hist_chan_125`,
 Its closure is recorded in `runs/grade125_closure.rst`.
 
 The grade is not signed off. Its partition, unchanged by the mends (its
-layout repeats byte for byte), ends SIGNOFF PASS in its `--record` run (29 checks). Its top meets every
-check but two: setup misses by 0.032 ns at three endpoints
-(`m_axis_tready` to `u_merger/m_axis_tdata[24]`, through an
-`sg13g2_a22oi_1` that the ECO did not resize), and the mutant bar stands
-at 25 of 30 as the release's does (`tool:`). Its `frozen` check passes
-against the release's routed top: outline, ports, pins and pin order are
-equal.
+layout repeats byte for byte), ends SIGNOFF PASS in its `--record` run (29
+checks). Its top's `--record` run ends SIGNOFF OPEN with 29 checks passing
+and two open rows in `signoff/pending`. Setup misses by 0.0026 ns at one
+endpoint (`m_axis_tready` to `u_merger/m_axis_tdata[1]`), the best of
+three ECO attempts (`runs/release_1.4.rst`, section 2.3), and the mutant
+bar stands at 25 of 30 as the release's does (`tool:`). Its `frozen` check
+passes against the release's routed top: outline, ports, pins and pin
+order are equal.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -100,14 +101,19 @@ equal.
 | Partition setup, slow corner | slack at least 0 | +0.123 ns | partition sign-off |
 | Partition hold, fast corner | slack at least 0 | +0.080 ns | partition sign-off |
 | Partition die area | at most 1,121,000 um2 | 1,120,180 um2 | partition sign-off `goals` |
-| Top sign-off | SIGNOFF PASS | FAIL on `slack`; mutants open (`tool:`) | `signoff run signoff/hist_top_125.toml` |
-| Top setup, slow corner | slack at least 0 | -0.032 ns, three endpoints | top sign-off `slack` |
+| Top sign-off | SIGNOFF PASS | OPEN: 29 checks pass; setup and mutants (`tool:`) open | `signoff run signoff/hist_top_125.toml --record` |
+| Top setup, slow corner | slack at least 0 | -0.0026 ns, one endpoint (open) | top sign-off `slack` |
 | Top hold, fast corner | slack at least 0 | +0.054 ns | top sign-off |
 | Top drop-in for the release | outline, ports, pins, pin order kept | kept | top sign-off `frozen` |
 | Top cells, synthesized | ceiling 28,000 | 11,642 | top sign-off |
 | Sustained throughput | 4 photons per cycle | 4.000 | sign-off bench at 8.00 ns |
 | Scan shift, ten chains at 25 MHz | every chain | all ten pass | `make GRADE=125 scan-shift-top` |
-| Flat timing, clock report, hold buffers, idle power | as for the release | not run at 8.00 ns in release 1.4 | `runs/release_1.4.rst` |
+| Flat setup, slow corner | slack at least 0 | -0.003 ns (fails, the same path) | `make GRADE=125 flat-timing` |
+| Flat hold, fast corner | slack at least 0 | +0.054 ns func, +0.074 ns shift | `make GRADE=125 flat-timing` |
+| Flat insertion and skew | at most 5.1 ns and 0.7 ns | 2.704 ns, 0.267 ns | `make GRADE=125 clock-report` |
+| Hold buffers | under 10% of cell area | 1.47% partition, 3.55% top | `make GRADE=125 hold-area` |
+| Idle standard-cell power | at most 15% of full load | 8.16% (8.71 of 106.70 mW) | `make GRADE=125 idle-power` |
+| Hand-off SDC against sign-off | within 5 ps | within 1.7 ps (port budgets) | `make GRADE=125 handoff` |
 
 ## Use
 
@@ -155,18 +161,14 @@ Other targets:
   sign-off proofs at their 20 s limit or with the SRAM and clock gate cells
   cut out. None changes a top port (`signoff/pending`); `make
   masking-checks` runs a checker for each on every bench run. The grade's
-  row is the same (survivors 12, 13, 18, 23 and 29).
-- The grade's top misses setup by 0.032 ns at three endpoints of the
-  `m_axis_tready` paths into the merger's output register, where an
-  `sg13g2_a22oi_1` drives 31 fF at 0.44 ns of transition, under the ECO's
-  0.50 ns threshold for slow drivers (`signoff/pending`). The grade's top
-  hand-off, flat timing, clock report, hold-buffer area and idle power at
-  8.00 ns were not run.
-- The generated tables of the documents (`make figures`) are written from
-  release 1.4's hand-off, but figures typed into the running text of the
-  integration notes (section 4.1 and 10), the clock distribution document
-  (sections 1.1, 2, 4.3 and 5) and the specification (section 9.4) are
-  still release 1.2's measurements and were not restated.
+  row is the same (survivors 12, 13, 18, 23 and 29). Both checks were run
+  again with signoff 1.6d on release 1.4's sources and left the same five.
+- The grade's top misses setup by 0.0026 ns at one endpoint, from
+  `m_axis_tready` through the merger's ready select to
+  `u_merger/m_axis_tdata[1]` (`signoff/pending`). Three ECO attempts were
+  made (the slow-driver step, buffers beside one-size gates, and gate
+  sizing at the slow corner alone), and the layout kept is the best of
+  them (`runs/release_1.4.rst`, section 2.3).
 - A clean-clone `make signoff` of release 1.4 was not run; every layout
   here was built in the working build by the make targets that it calls,
   with the commits named in `runs/release_1.4.rst`.
@@ -184,8 +186,9 @@ Other targets:
   shadow copy from the reset port at ts + 7 rather than from the AXI
   domain at ts + 4.
 - `make GRADE=125 grade-bench` timed out twice here in its Verilator build
-  (20 and 30 minutes) beside sign-off runs; its limit is now an hour, and
-  it was not run to the end for release 1.4.
+  (20 and 30 minutes) beside sign-off runs. With an hour's limit and the
+  split, -O1 build it passed in continuous integration on release 1.4's
+  sources.
 - Not run: the stricter antenna deck on either GDS; the hand-off SDC was
   read by OpenSTA only.
 
