@@ -34,6 +34,11 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $sized repair buffers made sg13g2_buf_4"
 
+# SRAM inputs with slow edges, as in the partition: the top rebuilt from a
+# clean checkout for release 1.4 left u_point_fifo A_DIN[20] at 0.622 ns at
+# sign-off, over the SRAM's 0.595 ns limit.
+source [file join [file dirname [info script]] sram_inputs.tcl]
+
 # Weak gates left on long wires, as in the partition: on release 1.4's top
 # an sg13g2_a21oi_2 in the point merger drove 162 fF at 1.06 ns of
 # transition on the m_axis_tready path, which sign-off read 0.12 ns short.

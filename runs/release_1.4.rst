@@ -193,5 +193,53 @@ Check                                           Result
 5. Not run
 ==========
 
-The stricter antenna deck was not run on either GDS. The grade's own
-checks ran on its final top, after its ``--record`` run.
+The stricter antenna deck (the kit's antenna rules with diodes that only
+a higher metal joins left out) gave no item on either top's GDS, the
+partitions included, in 20 and 14 minutes; it was not seen to fail on a bad
+input here. The grade's own checks ran on its final top, after its
+``--record`` run.
+
+6. Clean-clone make signoff
+===========================
+
+The layout and sign-off phases of ``make signoff`` ran on a clean clone of
+commit 23473cf, with the clone brought to cc20d88 (records and documents
+only) before its sign-off phase. Both partitions and the grade's top came
+out byte-equal (DEF) to the working build. The release's top did not: its
+global placement read a routing overflow of 197.7488 where the working
+build read 197.7458 (``[INFO GPL-0041] Total routing overflow``), and the
+layouts part from there. The figures of the clone are given in the
+following table.
+
+======================  ==========================================================
+Run                     Result
+======================  ==========================================================
+``hist_chan``           SIGNOFF PASS, setup +0.374 ns, hold +0.028 ns
+``hist_top``            SIGNOFF FAIL on ``electrical``: ``u_point_fifo/u_macro``
+                        ``A_DIN[20]`` at 0.6219 ns (at most 0.5952); setup
+                        +0.169 ns, hold +0.063 ns; mutants open (``tool:``)
+``hist_chan_125``       SIGNOFF PASS
+``hist_top_125``        SIGNOFF OPEN, setup -0.0026 ns and mutants, as in section 3
+release own checks      handoff, scan shift, floorplan checks, flat timing
+                        (+0.169 ns, +0.028 ns), clock report (2.826 ns, 0.318 ns),
+                        hold area (1.57%, 3.51%) and idle power (7.67%) pass
+grade own checks        as in section 4: flat timing fails at -0.003 ns, grade
+                        bench (1094 s) and merger equivalence pass
+======================  ==========================================================
+
+The top's ECO did not run the partition's SRAM input step
+(``eco/sram_inputs.tcl``), which buffers every SRAM input over 80% of its
+0.595 ns limit. The top's ECO now runs it. On trial copies of the clone's
+release top and the working build's grade top, the ECO buffered two and
+one SRAM inputs, and sign-off's ``electrical`` and ``slack`` checks gave:
+
+======================  ==========  =========  ==============
+Trial top               Setup       Hold       Electrical
+======================  ==========  =========  ==============
+release, clone's        +0.235 ns   +0.064 ns  pass
+grade                   +0.043 ns   +0.054 ns  pass
+======================  ==========  =========  ==============
+
+The whole sign-off of both trial tops was started but had not ended when
+these records were written, so the layouts of sections 3 and 4 stay those
+on record, and the mended tops are not signed off.

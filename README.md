@@ -169,9 +169,18 @@ Other targets:
   made (the slow-driver step, buffers beside one-size gates, and gate
   sizing at the slow corner alone), and the layout kept is the best of
   them (`runs/release_1.4.rst`, section 2.3).
-- A clean-clone `make signoff` of release 1.4 was not run; every layout
-  here was built in the working build by the make targets that it calls,
-  with the commits named in `runs/release_1.4.rst`.
+- A clean-clone `make signoff` (commit 23473cf) rebuilt both partitions
+  and the grade's top byte for byte. The release's top parted from the
+  working build at global placement and failed sign-off's `electrical`
+  check on one SRAM input (`u_point_fifo` `A_DIN[20]`, 0.622 ns against
+  0.595 ns), because the top's ECO lacked the partition's SRAM input step.
+  The top's ECO now runs that step. On trial copies, sign-off's
+  `electrical` and `slack` checks pass on the clone's release top (setup
+  +0.235 ns) and on the grade's top (setup +0.043 ns, which would close the
+  grade's setup row); the whole sign-off of those trials has not been run
+  to the end, so the figures above are of the layouts on record, which
+  predate the step (`runs/release_1.4.rst`, section 6). Global placement of
+  the release's top does not repeat exactly between checkouts.
 - Found by reading the RTL and left alone (not simulated): when both banks
   of a partition drop a share in the same cycle, `st_drop` gives one pulse
   for the two, so `BUSY_DROPS` would count one share fewer than were
@@ -189,8 +198,10 @@ Other targets:
   (20 and 30 minutes) beside sign-off runs. With an hour's limit and the
   split, -O1 build it passed in continuous integration on release 1.4's
   sources.
-- Not run: the stricter antenna deck on either GDS; the hand-off SDC was
-  read by OpenSTA only.
+- The stricter antenna deck of the kit's antenna rules (diodes joined only
+  by higher metal not counted) gave no item on either top's GDS, the
+  partitions included; it was not seen to fail on a bad input here. The
+  hand-off SDC was read by OpenSTA only.
 
 ## Tools
 
