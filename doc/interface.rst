@@ -230,7 +230,10 @@ CAL_ADDR write while a window read waits               the write waits until the
                                                        the written value
 CAL_ADDR write and window read completed at one edge   the write first, the read uses the written address
 CONTROL write while the core is in reset               SLVERR, MAP_ENABLE unchanged
-Mapping starts or core reset during a pending access   access cancelled, SLVERR, CAL_ADDR unchanged
+Mapping starts or core reset during a pending access   access cancelled, SLVERR, CAL_ADDR unchanged; a
+                                                       core reset that begins after the SRAM cycle and
+                                                       before the response also gives SLVERR with
+                                                       CAL_ADDR unchanged; a write has then been made
 Window read and window write both pending              the write first
 Register read and write of one register, same edge     the read returns the old value
 STATUS read where a stall begins                       bit 6 reads 1

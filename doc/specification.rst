@@ -380,7 +380,9 @@ increments by one (modulo 256).
 An access made while mapping runs (armed or running) or while the core is in
 reset gets SLVERR and no SRAM cycle. If mapping starts or a core reset
 begins while an access waits for its SRAM cycle, the access is cancelled and
-answered with SLVERR, and ``CAL_ADDR`` is left as it was.
+answered with SLVERR, and ``CAL_ADDR`` is left as it was. A core reset that
+begins after the SRAM cycle and before the response also gives SLVERR with
+``CAL_ADDR`` unchanged; a write has then been made.
 
 8. Column close latency
 =======================

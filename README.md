@@ -186,10 +186,7 @@ Other targets:
   for the two, so `BUSY_DROPS` would count one share fewer than were
   dropped (`rtl/chan/hist_chan.sv`). It needs a pending close in both
   banks at once.
-- Found by the testbench and left open: a core reset asserted 2 to 3
-  cycles after a window write's W handshake answers the write SLVERR with
-  `CAL_ADDR` unchanged, but the table entry is written (release 1.2 and
-  1.4 alike); the documents do not give this outcome. The Python reference
+- Found by the testbench and left open: the Python reference
   model issues an early end's lower close in cycle k rather than k + 1
   (specification, section 4.4), and the testbench's model decides the
   shadow copy from the reset port at ts + 7 rather than from the AXI
