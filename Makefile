@@ -74,7 +74,7 @@ ci: grade-src
 	echo "make ci-release: exit $$base, make grade-ci: exit $$grade"; \
 	test $$base -eq 0 -a $$grade -eq 0
 
-ci-release: verify model-test reset-xsim masking-checks split-nets-cases scan-guard-cases chan-ci ci-scan top-ci
+ci-release: verify model-test reset-xsim masking-checks split-nets-cases scan-guard-cases antenna-strict-cases chan-ci ci-scan top-ci
 
 # The 125 MHz grade: its bench at 8.00 ns and mutants of its own RTL, the
 # merger's equivalence with the release's, the bench with the grade's

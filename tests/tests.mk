@@ -9,7 +9,7 @@ SCAN_TOP_ODB ?= build/hist_top/results/6_final.odb
 SCAN_ARGS    ?=
 SCAN_WORK    := build/own_checks/scan_shift$(if $(GRADE),_$(GRADE))
 
-.PHONY: reset-xsim masking-checks scan-shift scan-shift-top split-nets-cases scan-guard-cases
+.PHONY: reset-xsim masking-checks scan-shift scan-shift-top split-nets-cases scan-guard-cases antenna-strict antenna-strict-cases
 
 # Four-state reset simulation of the RTL (Icarus)
 reset-xsim:
@@ -60,3 +60,16 @@ scan-guard-cases:
 	mkdir -p $(GUARD_WORK)
 	set -o pipefail; SCAN_STITCH=$(abspath $(SCAN_STITCH)) openroad -exit -no_init -no_splash -threads 1 tests/scan_guard.tcl \
 	  2>&1 | tee $(GUARD_WORK)/scan_guard.log
+
+# The kit's antenna rules on the top's GDS, the partitions included, with a
+# diffusion counted at a metal step only when it is joined at or below it
+# (scripts/antenna_strict.py). It takes 15 to 30 minutes a top.
+ANTENNA_WORK := build/own_checks/antenna$(if $(GRADE),_$(GRADE))
+
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py --gds hist_top=$(TOP_RELEASE_BUILD)/results/6_final.gds --work $(ANTENNA_WORK)
+
+# The same check on a long wire on a gate, a short stub, and a long wire
+# whose diffusion is joined only through Metal2, which the kit's deck passes
+antenna-strict-cases:
+	$(PYTHON) scripts/antenna_strict.py --cases --work build/own_checks/antenna_cases
