@@ -105,11 +105,11 @@ grouped by partition, by top branch and by SRAM in section 7.3, at the slow,
 typical and fast corners.
 
 At the slow corner (``make clock-distribution`` on the layouts of release
-1.4) the insertion is 2.674 ns against the specification's 5.1 ns and the
-skew over every sink of the core domain 0.325 ns against 0.7 ns. The largest
-transition at a sink is 0.117 ns. The earliest sink is a register of the
+1.4) the insertion is 2.675 ns against the specification's 5.1 ns and the
+skew over every sink of the core domain 0.326 ns against 0.7 ns. The largest
+transition at a sink is 0.120 ns. The earliest sink is a register of the
 datapath branch, ``u_fanout3/cfg_threshold[8]`` (2.349 ns), and the latest a
-partition flop, ``u_chan0/u_bank_odd/read_word0[19]`` (2.674 ns), at the end
+partition flop, ``u_chan0/u_bank_odd/read_word0[19]`` (2.675 ns), at the end
 of the partition's own spread of 0.178 ns. ``make clock-report`` gives each
 top branch's mean against the partitions' mean flop arrival, flat: every
 branch lies ahead of it at both the slow and the fast corner (section 4.3).
@@ -120,10 +120,10 @@ branch lies ahead of it at both the slow and the fast corner (section 4.3).
 Each partition branch passes its root gate and a branch buffer before the
 balanced tree of the partition begins at its pin. Section 7.4 gives the
 arrival at each gate's clock input, the gate's own delay and the arrival
-behind each partition pin. At the slow corner a partition gate takes 0.166
-to 0.168 ns, against 0.183 ns for the buffer that starts the ungated branch,
+behind each partition pin. At the slow corner a partition gate takes 0.167
+to 0.169 ns, against 0.184 ns for the buffer that starts the ungated branch,
 so the gating adds no delay ahead of the partitions over an ungated root.
-Of the 0.708 to 0.721 ns from a gate's input to the first cells behind its
+Of the 0.708 to 0.722 ns from a gate's input to the first cells behind its
 partition pin, the rest is the ``sg13g2_dlygate4sd1_1`` and
 ``sg13g2_buf_4`` that the balance pass added to every partition branch, the
 branch buffer and its 318 to 333 um of wire (section 7.1).
@@ -181,8 +181,8 @@ at most +0.074 ns off in the flow's extraction with sign-off's capacitance
 factors.
 
 Timed flat on the sign-off extraction (``make clock-report``), the top
-branches lie 0.019 to 0.086 ns ahead of the partitions' mean flop arrival
-(2.550 ns) at the slow corner, and 0.021 to 0.087 ns ahead of its 1.138 ns
+branches lie 0.010 to 0.086 ns ahead of the partitions' mean flop arrival
+(2.552 ns) at the slow corner, and 0.019 to 0.087 ns ahead of its 1.138 ns
 at the fast corner. Until the fourth pass the budget was taken with the
 partition's ``sg13g2_buf_4`` at the pin and the pass aimed at the middle of
 the budget's minimum and maximum, and flat the top's flops arrived 0.22 to

@@ -173,11 +173,11 @@ fails in any of the following cases:
 The comparison on the layouts of release 1.4 gave the figures in the
 following table, from ``make handoff`` against the whole sign-off runs of
 both levels. Every budget came within 1.7 ps of sign-off's in the partition
-and 1.0 ps in the top. The ``clk`` pin lies 0.0130 ns after the mean at
-every corner in the partition, in both modes, and in the top 0.0029 ns
-before it in ``func`` and 0.0145 ns before it in ``shift``. The SDC takes
-these distances as named offsets. For ``clk_axi`` sign-off takes
-``u_regs/window_addr[7]`` at every corner, 17.3 to 18.6 ps ahead of the
+and 1.1 ps in the top. The ``clk`` pin lies 0.0130 ns after the mean at
+every corner in the partition, in both modes. In the top it lies within
+0.3 ps of the mean in ``func`` and 0.0165 ns before it in ``shift``. The SDC
+takes these distances as named offsets. For ``clk_axi`` sign-off takes
+``u_regs/window_addr[7]`` at every corner, 18.5 to 20.1 ps ahead of the
 mean, because no AXI register arrives nearer to it, so the SDC names that
 pin as it stands.
 
@@ -191,12 +191,12 @@ hist_chan  func   fast_1p32V_m40C    2.9604    2.9599    0.0276    0.0276
 hist_chan  shift  slow_1p08V_125C   19.9612   19.9608    0.3221    0.3212
 hist_chan  shift  typ_1p20V_25C     21.4901   21.4896    0.2188    0.2180
 hist_chan  shift  fast_1p32V_m40C   22.3379   22.3385    0.1246    0.1246
-hist_top   func   slow_1p08V_125C    0.3318    0.3322    0.2782    0.2782
-hist_top   func   typ_1p20V_25C      1.7764    1.7764    0.1547    0.1547
-hist_top   func   fast_1p32V_m40C    2.6023    2.6026    0.0676    0.0676
-hist_top   shift  slow_1p08V_125C   21.9243   21.9247    0.2783    0.2783
-hist_top   shift  typ_1p20V_25C     24.1616   24.1621    0.1547    0.1547
-hist_top   shift  fast_1p32V_m40C   25.4744   25.4753    0.0676    0.0676
+hist_top   func   slow_1p08V_125C    0.2937    0.2941    0.2767    0.2767
+hist_top   func   typ_1p20V_25C      1.7366    1.7363    0.1539    0.1539
+hist_top   func   fast_1p32V_m40C    2.5682    2.5683    0.0676    0.0676
+hist_top   shift  slow_1p08V_125C   21.9263   21.9274    0.2768    0.2768
+hist_top   shift  typ_1p20V_25C     24.1631   24.1637    0.1539    0.1539
+hist_top   shift  fast_1p32V_m40C   25.4714   25.4723    0.0675    0.0675
 =========  =====  ===============  ========  ========  ========  ========
 
 Times are in ns.
@@ -306,7 +306,7 @@ the buffer stands further away. The constraints and the views assume that an
 as strong. The load of the port and the shortest and longest clock paths
 inside the block are given in section 12.4 for each corner, from the block's
 Liberty model. Measured flat from the port (``make clock-distribution``),
-the block's registers and SRAMs are clocked 2.35 to 2.67 ns after ``clk`` at
+the block's registers and SRAMs are clocked 2.35 to 2.68 ns after ``clk`` at
 the slow corner and 1.01 to 1.23 ns at the fast corner, as given in
 *Histogrammer: clock distribution*, section 7.3.
 
@@ -314,7 +314,7 @@ The timing model writer takes the clock tree paths of a clock port from the
 clock defined on that port alone, so it leaves out the registers of the
 generated ``clk_axi``, and for a sink inside a partition it writes the path
 to the partition's clock pin without the partition's own tree. On release
-1.4 it wrote a longest path of 1.355 ns at the slow corner, shorter than the
+1.4 it wrote a longest path of 1.357 ns at the slow corner, shorter than the
 shortest (2.254 ns), in ``make handoff``. The hand-off therefore writes both
 paths of ``clk`` in each delivered top view (rise and fall) from flat timing
 of both levels' hand-off netlists and SPEF, with an ``sg13g2_buf_4`` driving

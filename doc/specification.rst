@@ -812,7 +812,7 @@ reports it (``make chan-place``, ``make top-place``).
 Level      Groups  Cells  Level cells   Share of cells  Nearest group (um)
 =========  ======  =====  ============  ==============  ======================
 Partition      20    200        19,262  1.0%            69 to 208, mean 155
-Top            16    160        14,637  1.1%            156 to 300, mean 203
+Top            16    160        14,638  1.1%            156 to 300, mean 203
 =========  ======  =====  ============  ==============  ======================
 
 No spare cell is in use on the layouts of release 1.4. Every spare gate's

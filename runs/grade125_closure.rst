@@ -327,8 +327,9 @@ placer, which follows the placement. The grade now places every signal
 port at release 1.2's shape (``constraints/hist_top_125_pins.tcl``, written
 by ``scripts/pin_copy.tcl`` from release 1.2's routed top), and the
 placement of the new build has all 288 equal to release 1.2's. The top was
-then built again. ``runs/hist_top_125_layout.png`` pictures the first
-build (``make GRADE=125 top-layout-image``).
+then built again. ``runs/hist_top_125_layout.png`` (``make GRADE=125
+top-layout-image``) now pictures the final top of release 1.4, not this
+build.
 
 8. Top, second build
 ====================

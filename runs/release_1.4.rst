@@ -40,6 +40,10 @@ slow-driver step and sign-off's RC              section 2.3
 factors in the top's ECO
 one-size gates buffered in the grade top's      section 2.3
 ECO (``ECO_WEAK_TRANSITION``)
+SRAM input step in the top's ECO                the clean clone's release top failed
+(``eco/hist_top_eco.tcl``)                      ``electrical`` without it (section 6)
+stricter antenna check with its bad inputs      section 5
+(``make antenna-strict``)
 ==============================================  ===============================================
 
 2. Closure
@@ -97,6 +101,9 @@ The release's top ECO, timed at nominal RC, read +0.127 ns. Sign-off read
 delay). The top's ECO now runs the partition's slow-driver step and reads
 its extraction with sign-off's capacitance factors (``ECO_RC_SCALE``), as
 the grade's did. Sign-off then read +0.332 ns setup and +0.068 ns hold.
+With the SRAM input step added ahead of the slow-driver step (section 6),
+the final release top reads +0.294 ns setup, from ``m_axis_tready`` to
+``u_merger/queue_tail[62]``, and +0.068 ns hold.
 
 The grade's top improved from -0.317 to -0.032 ns with the same step. Its
 three remaining endpoints ran from ``m_axis_tready`` through
@@ -122,20 +129,25 @@ script is not in the tree.
 
 The rounds gave the sign-off figures in the following table.
 
-==========================================  ==========  ==========
-Grade top ECO                               Setup WNS   Setup TNS
-==========================================  ==========  ==========
-without the slow-driver step                -0.317 ns   -0.59 ns
-slow-driver step                            -0.032 ns   -0.072 ns
-one-size gates buffered, any load           -0.005 ns   -0.005 ns
-one-size gates buffered from 20 fF (kept)   -0.0026 ns  -0.0026 ns
-slow-corner sizing on the kept result       -0.033 ns   -0.056 ns
-==========================================  ==========  ==========
+=============================================  ==========  ==========
+Grade top ECO                                  Setup WNS   Setup TNS
+=============================================  ==========  ==========
+without the slow-driver step                   -0.317 ns   -0.59 ns
+slow-driver step                               -0.032 ns   -0.072 ns
+one-size gates buffered, any load              -0.005 ns   -0.005 ns
+one-size gates buffered from 20 fF             -0.0026 ns  -0.0026 ns
+slow-corner sizing on that result              -0.033 ns   -0.056 ns
+SRAM input step, then the 20 fF round (final)  +0.043 ns   0
+=============================================  ==========  ==========
 
-The remaining path leaves the port through 0.88 ns of placement buffers to
-the merger's ready select, whose ``sg13g2_nand2_2`` drives 51 fF at
-0.26 ns, and four more buffers fan the decision out to the 64 output
-registers. It stays in ``signoff/pending`` with its figure.
+The path of the 20 fF round left the port through 0.88 ns of placement
+buffers to the merger's ready select, whose ``sg13g2_nand2_2`` drove 51 fF
+at 0.26 ns, and four more buffers fanned the decision out to the 64 output
+registers. With the SRAM input step ahead of the rest of the ECO (section
+6), sign-off read +0.043 ns at the same endpoint,
+``u_merger/m_axis_tdata[1]``, and the grade's setup row left
+``signoff/pending``. The paths of the two layouts were not compared gate
+by gate.
 
 3. Verdicts
 ===========
@@ -143,7 +155,8 @@ registers. It stays in ``signoff/pending`` with its figure.
 The sign-off verdicts of the release's layouts are given in the following
 table. Each run read the layouts of the working build, built by ``make
 chan-place chan-backend``, ``make top-place top-backend`` and their
-``GRADE=125`` twins.
+``GRADE=125`` twins, with both tops then made again by the ECO of commit
+e7654fa from their balanced databases (``make top-eco -o top-balance``).
 
 ======================  ==========================================================
 Configuration           Verdict
@@ -151,53 +164,65 @@ Configuration           Verdict
 ``hist_chan``           SIGNOFF PASS, 29 checks (``--record`` run)
 ``hist_top``            SIGNOFF OPEN, 29 checks pass, mutants open (``tool:``, 25 of 30), ``--record`` run
 ``hist_chan_125``       SIGNOFF PASS, 29 checks (``--record`` run)
-``hist_top_125``        SIGNOFF OPEN, 29 checks pass, setup (-0.0026 ns) and mutants (``tool:``) open, ``--record`` run
+``hist_top_125``        SIGNOFF OPEN, 30 checks pass, mutants open (``tool:``, 25 of 30), ``--record`` run
 ======================  ==========================================================
 
 4. Own checks
 =============
 
 The project's own checks on the release's layouts gave the figures in the
-following table, from ``build/handoff`` and the routed databases.
+following table, from ``build/handoff`` and the routed databases. Those
+that read the final tops (hand-off, flat timing, clock report, hold area,
+idle power, scan shift and the stricter antenna check) were run on them.
+The reset simulation and the masking checks read the RTL, and the
+floorplan checks the placed databases, which the final ECO does not
+change; they were run before it and not again.
 
 ==============================================  ======================================
 Check                                           Result
 ==============================================  ======================================
 ``make handoff``                                pass; port budgets within 1.7 ps of
                                                 sign-off's, top Liberty clock paths
-                                                within 0.02 ns of flat
-``make flat-timing``                            setup +0.332 ns (slow), hold +0.028 ns
+                                                within 0.1 ps of flat
+``make flat-timing``                            setup +0.294 ns (slow), hold +0.028 ns
                                                 (fast, func) and +0.068 ns (shift)
-``make clock-report``                           insertion 2.674 ns, skew 0.325 ns
-                                                (slow); 1.233 ns and 0.228 ns (fast)
+``make clock-report``                           insertion 2.675 ns, skew 0.326 ns
+                                                (slow); 1.230 ns and 0.225 ns (fast)
 ``make hold-area``                              1.57% partition, 3.46% top
-``make idle-power``                             7.85% (7.76 of 98.82 mW)
+``make idle-power``                             7.85% (7.76 of 98.83 mW)
 ``make scan-shift-top``                         all ten chains pass at 25 MHz
+``make antenna-strict``                         pass, no item (1,142 s)
+``make antenna-strict-cases``                   pass: a long wire on a gate and one
+                                                whose diffusion joins only through
+                                                Metal2 give Ant.b items, a short stub
+                                                none, and the kit's deck passes the
+                                                second
 ``make reset-xsim``                             pass
 ``make masking-checks``                         pass on all 12 bench runs
 ``make chan-check``, ``make top-check``         clean
 ``make scan-guard-cases``                       four cases pass
 ``make GRADE=125 scan-shift-top``               all ten chains pass
 ``make GRADE=125 chan-check top-check``         clean
-``make GRADE=125 handoff``                      pass; port budgets within 1.7 ps of
+``make GRADE=125 handoff``                      pass; port budgets within 1.5 ps of
                                                 sign-off's
-``make GRADE=125 flat-timing``                  FAIL: setup -0.003 ns (slow), the
-                                                pending path; hold +0.054 ns (fast,
-                                                func) and +0.074 ns (shift)
-``make GRADE=125 clock-report``                 insertion 2.704 ns, skew 0.267 ns
+``make GRADE=125 flat-timing``                  setup +0.042 ns (slow), hold +0.054 ns
+                                                (fast, func) and +0.074 ns (shift)
+``make GRADE=125 clock-report``                 insertion 2.704 ns, skew 0.268 ns
                                                 (slow); 1.241 ns and 0.199 ns (fast)
 ``make GRADE=125 hold-area``                    1.47% partition, 3.55% top
 ``make GRADE=125 idle-power``                   8.16% (8.71 of 106.70 mW)
+``make GRADE=125 antenna-strict``               pass, no item (1,225 s)
 ==============================================  ======================================
 
 5. Not run
 ==========
 
-The stricter antenna deck (the kit's antenna rules with diodes that only
-a higher metal joins left out) gave no item on either top's GDS, the
-partitions included, in 20 and 14 minutes; it was not seen to fail on a bad
-input here. The grade's own checks ran on its final top, after its
-``--record`` run.
+The grade's bench with its encoder interval (``make GRADE=125
+grade-bench``) and the merger's equivalence (``make GRADE=125
+grade-equiv``) read the sources alone, which the final ECO does not change,
+and were not run again on the final tops; continuous integration runs
+both. The hand-off SDC was read by OpenSTA only. The grade's own checks
+ran on its final top, after its ``--record`` run.
 
 6. Clean-clone make signoff
 ===========================
@@ -240,6 +265,10 @@ release, clone's        +0.235 ns   +0.064 ns  pass
 grade                   +0.043 ns   +0.054 ns  pass
 ======================  ==========  =========  ==============
 
-The whole sign-off of both trial tops was started but had not ended when
-these records were written, so the layouts of sections 3 and 4 stay those
-on record, and the mended tops are not signed off.
+The working build's tops were then made again by the top's ECO of commit
+e7654fa from their balanced databases. The grade's came out byte-equal
+(DEF) to its trial, and the release's, on the working build's own
+placement, had one SRAM input buffered (the clone's had two). Their whole
+sign-off is that of section 3, with the figures of sections 2.3 and 4. The
+whole sign-off of the clone's release top with the step was not run, and
+``make signoff`` was not repeated on a clean clone of the final commit.

@@ -95,3 +95,5 @@ hist_chan_125_r14,partition,signoff,0.123,0.00,0.080,0,0,,grade partition rebuil
 hist_top_125_r14_weak_all,top,signoff,-0.005,-0.005,0.054,0,,,grade top ECO with buffers beside one-size gates from 0.25 ns at any load (45 nets); tdata[62] through a buf_4 beside an a22oi_1 that drove 5 fF (+0.24 ns)
 hist_top_125_r14_weak_floor,top,signoff,-0.0026,-0.0026,0.054,0,,,grade top ECO with the 20 fF floor on those buffers (24 nets); m_axis_tready to u_merger/m_axis_tdata[1]; kept
 hist_top_125_r14_slow_sizing,top,signoff,-0.033,-0.056,,0,,,gate sizing at the slow corner alone on the kept ECO's result (3 cells, 6 nets routed again); not kept
+hist_top_r14_eco_sram,top,signoff,0.294,0.00,0.068,0,0,274083,top ECO of commit e7654fa (SRAM input step) on the working build's balanced top; every check passes but mutants (tool:); --record run
+hist_top_125_r14_eco_sram,top,signoff,0.043,0.00,0.054,0,0,285445,grade top ECO of commit e7654fa (SRAM input step before the slow-driver step); DEF byte-equal to the clone trial; every check passes but mutants (tool:); --record run

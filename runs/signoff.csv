@@ -47,19 +47,19 @@ hist_top,bench_idle_start_ns,6360
 hist_top,bench_photons_per_cycle,4
 hist_top,bench_sustained_end_ns,107062
 hist_top,bench_sustained_start_ns,6621
-hist_top,cell_area_um2,274112
+hist_top,cell_area_um2,274083
 hist_top,core_area_um2,5.44141e+06
 hist_top,die_area_um2,5.54665e+06
 hist_top,excepted_endpoints,32
 hist_top,exceptions,6
-hist_top,hold_slack_ns,0.067633
+hist_top,hold_slack_ns,0.067542
 hist_top,max_delays_ns,8.7
 hist_top,period_ns,8.7
-hist_top,power_mw,187.531
-hist_top,setup_slack_ns,0.331754
+hist_top,power_mw,187.54
+hist_top,setup_slack_ns,0.293714
 hist_top,synth_cells,11677
 hist_top,timed_endpoints,13959
-hist_top,wire_length_um,1.30445e+06
+hist_top,wire_length_um,1.30568e+06
 hist_top_125,bench_close_latency_cycles,542
 hist_top_125,bench_early_end_close_latency_cycles,541
 hist_top_125,bench_edge_close_latency_cycles,542
@@ -68,7 +68,7 @@ hist_top_125,bench_idle_start_ns,5848
 hist_top_125,bench_photons_per_cycle,4
 hist_top_125,bench_sustained_end_ns,98448
 hist_top_125,bench_sustained_start_ns,6088
-hist_top_125,cell_area_um2,285431
+hist_top_125,cell_area_um2,285445
 hist_top_125,core_area_um2,5.44141e+06
 hist_top_125,die_area_um2,5.54665e+06
 hist_top_125,excepted_endpoints,32
@@ -76,11 +76,11 @@ hist_top_125,exceptions,6
 hist_top_125,hold_slack_ns,0.053883
 hist_top_125,max_delays_ns,8
 hist_top_125,period_ns,8
-hist_top_125,power_mw,203.223
-hist_top_125,setup_slack_ns,-0.002603
+hist_top_125,power_mw,203.224
+hist_top_125,setup_slack_ns,0.04254
 hist_top_125,synth_cells,11642
 hist_top_125,timed_endpoints,13959
-hist_top_125,wire_length_um,1.33375e+06
+hist_top_125,wire_length_um,1.33397e+06
 hist_top_eco1,bench_close_latency_cycles,542
 hist_top_eco1,bench_early_end_close_latency_cycles,541
 hist_top_eco1,bench_edge_close_latency_cycles,542

@@ -54,24 +54,25 @@ extracted netlists read from the hand-off views.
 | Partition DRC, LVS, antennas | clean | clean | partition sign-off |
 | Partition static IR drop | at most 2.0% | 0.10% | partition sign-off `ir` |
 | Top sign-off | SIGNOFF PASS | OPEN: 29 checks pass, mutants open (`tool:`) | `signoff run signoff/hist_top.toml --record` |
-| Top setup, slow corner | slack at least 0 | +0.332 ns | top sign-off |
+| Top setup, slow corner | slack at least 0 | +0.294 ns | top sign-off |
 | Top hold, fast corner | slack at least 0 | +0.068 ns | top sign-off |
 | Top DRC, LVS, antennas | clean | clean | top sign-off |
+| Top antennas, diffusion counted only where joined at or below each metal | no item | no item, partitions included | `make antenna-strict` |
 | Top static IR drop | at most 1.0% | 0.10% | top sign-off `ir` |
 | Mutants caught, all draw | 26 of 30 | partition: pass; top: 25, open (`tool:`) | sign-off `mutants` |
-| Flat setup, slow corner | slack at least 0 | +0.332 ns | `make flat-timing` |
+| Flat setup, slow corner | slack at least 0 | +0.294 ns | `make flat-timing` |
 | Flat hold, fast corner | slack at least 0 | +0.028 ns func, +0.068 ns shift | `make flat-timing` |
-| Flat insertion, clk to every sink | at most 5.1 ns | 2.674 ns | `make clock-report` |
-| Flat skew, all core sinks | at most 0.7 ns | 0.325 ns | `make clock-report` |
+| Flat insertion, clk to every sink | at most 5.1 ns | 2.675 ns | `make clock-report` |
+| Flat skew, all core sinks | at most 0.7 ns | 0.326 ns | `make clock-report` |
 | Top branches against partition flops | within 0.10 ns | every branch within 0.10 ns | top clock balance (`make top-balance`) |
 | Hold buffers | under 10% of cell area | 1.57% partition, 3.46% top | `make hold-area` |
-| Idle standard-cell power | at most 15% of full load | 7.85% (7.76 of 98.82 mW) | `make idle-power` |
+| Idle standard-cell power | at most 15% of full load | 7.85% (7.76 of 98.83 mW) | `make idle-power` |
 | Scan shift, ten chains at 25 MHz | every chain | all ten pass | `make scan-shift-top` |
 | Floorplan and scan targets | clean | clean, both levels | `make chan-check`, `make top-check` |
 | Scan chain ends off synchronizer first stages | guard acts | four cases pass | `make scan-guard-cases` |
 | Four-state reset simulation | no unknown control output | pass | `make reset-xsim` |
 | Top ports at release 1.2's shapes | all 288 | placed from `constraints/hist_top_pins.tcl` | `make top-pins` (generator), top flow |
-| Hand-off SDC against sign-off | within 5 ps | within 1.7 ps (port budgets), clock tree paths of the top's Liberty within 0.02 ns of flat | `make handoff` |
+| Hand-off SDC against sign-off | within 5 ps | within 1.7 ps (port budgets), clock tree paths of the top's Liberty within 0.1 ps of flat (0.02 ns allowed) | `make handoff` |
 
 ## The 125 MHz grade
 
@@ -87,13 +88,13 @@ Its closure is recorded in `runs/grade125_closure.rst`.
 
 The grade is not signed off. Its partition, unchanged by the mends (its
 layout repeats byte for byte), ends SIGNOFF PASS in its `--record` run (29
-checks). Its top's `--record` run ends SIGNOFF OPEN with 29 checks passing
-and two open rows in `signoff/pending`. Setup misses by 0.0026 ns at one
-endpoint (`m_axis_tready` to `u_merger/m_axis_tdata[1]`), the best of
-three ECO attempts (`runs/release_1.4.rst`, section 2.3), and the mutant
-bar stands at 25 of 30 as the release's does (`tool:`). Its `frozen` check
-passes against the release's routed top: outline, ports, pins and pin
-order are equal.
+checks). Its top's `--record` run ends SIGNOFF OPEN with 30 checks passing
+and one open row in `signoff/pending`: the mutant bar stands at 25 of 30 as
+the release's does (`tool:`). Setup is met by 0.043 ns at its worst
+endpoint (`m_axis_tready` to `u_merger/m_axis_tdata[1]`) once the top's ECO
+runs the SRAM input step (`runs/release_1.4.rst`, sections 2.3 and 6). Its
+`frozen` check passes against the release's routed top: outline, ports,
+pins and pin order are equal.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -101,19 +102,20 @@ order are equal.
 | Partition setup, slow corner | slack at least 0 | +0.123 ns | partition sign-off |
 | Partition hold, fast corner | slack at least 0 | +0.080 ns | partition sign-off |
 | Partition die area | at most 1,121,000 um2 | 1,120,180 um2 | partition sign-off `goals` |
-| Top sign-off | SIGNOFF PASS | OPEN: 29 checks pass; setup and mutants (`tool:`) open | `signoff run signoff/hist_top_125.toml --record` |
-| Top setup, slow corner | slack at least 0 | -0.0026 ns, one endpoint (open) | top sign-off `slack` |
+| Top sign-off | SIGNOFF PASS | OPEN: 30 checks pass; mutants open (`tool:`) | `signoff run signoff/hist_top_125.toml --record` |
+| Top setup, slow corner | slack at least 0 | +0.043 ns | top sign-off `slack` |
 | Top hold, fast corner | slack at least 0 | +0.054 ns | top sign-off |
 | Top drop-in for the release | outline, ports, pins, pin order kept | kept | top sign-off `frozen` |
 | Top cells, synthesized | ceiling 28,000 | 11,642 | top sign-off |
 | Sustained throughput | 4 photons per cycle | 4.000 | sign-off bench at 8.00 ns |
 | Scan shift, ten chains at 25 MHz | every chain | all ten pass | `make GRADE=125 scan-shift-top` |
-| Flat setup, slow corner | slack at least 0 | -0.003 ns (fails, the same path) | `make GRADE=125 flat-timing` |
+| Flat setup, slow corner | slack at least 0 | +0.042 ns | `make GRADE=125 flat-timing` |
 | Flat hold, fast corner | slack at least 0 | +0.054 ns func, +0.074 ns shift | `make GRADE=125 flat-timing` |
-| Flat insertion and skew | at most 5.1 ns and 0.7 ns | 2.704 ns, 0.267 ns | `make GRADE=125 clock-report` |
+| Flat insertion and skew | at most 5.1 ns and 0.7 ns | 2.704 ns, 0.268 ns | `make GRADE=125 clock-report` |
 | Hold buffers | under 10% of cell area | 1.47% partition, 3.55% top | `make GRADE=125 hold-area` |
 | Idle standard-cell power | at most 15% of full load | 8.16% (8.71 of 106.70 mW) | `make GRADE=125 idle-power` |
-| Hand-off SDC against sign-off | within 5 ps | within 1.7 ps (port budgets) | `make GRADE=125 handoff` |
+| Hand-off SDC against sign-off | within 5 ps | within 1.5 ps (port budgets) | `make GRADE=125 handoff` |
+| Top antennas, diffusion counted only where joined at or below each metal | no item | no item, partitions included | `make GRADE=125 antenna-strict` |
 
 ## Use
 
@@ -125,9 +127,10 @@ It runs, beside each other, the release's checks and the grade's. The
 release's half runs the sign-off command's lock, design, bench, coverage
 and mutant checks, the reference model's tests, the four-state reset
 simulation, the masking checks that stand in for the top's undecided
-mutants, the bad-input cases of the ECO's split net finder and of the scan
-chain guard, the partition flow through placement with its place and
-floorplan checks and scan shift, and the early sign-off of both levels.
+mutants, the bad-input cases of the ECO's split net finder, of the scan
+chain guard and of the stricter antenna check, the partition flow through
+placement with its place and floorplan checks and scan shift, and the
+early sign-off of both levels.
 The grade's half runs its lock, design, bench and mutant checks, the
 merger's equivalence with the release's, the bench with the grade's
 encoder interval, its partition's flow through placement with its
@@ -148,6 +151,7 @@ Other targets:
 | `make top-check`, `make top-port-report` | the top's floorplan check (channels, spine, clock pin distances) and the distance from every port to its register |
 | `make reset-xsim`, `make scan-shift-top`, `make masking-checks` | four-state reset simulation, scan shift through all ten chains, checkers bound into the RTL for the undecided mutants |
 | `make scan-guard-cases` | the scan chain guard on a small block whose chain would end on a synchronizer's first stage, and on two bad settings |
+| `make antenna-strict`, `make antenna-strict-cases` | the kit's antenna rules on the top's GDS, the partitions included, with a diffusion counted at a metal step only where it joins at or below it; and that check on a long wire on a gate, a short stub, and a long wire whose diffusion joins only through Metal2 (which the kit's own deck passes) |
 | `make figures` | the generated tables of the clock distribution, hold closure, idle power and integration documents |
 | `make reports-cases` | the bad-input cases of the project's own checks, the hand-off SDC comparison's included (`make handoff-cases`) |
 | `make GRADE=125 TARGET` | any target above for the 125 MHz grade, in its own folders (`build/hist_chan_125`, `build/hist_top_125`, `build/handoff_125`) |
@@ -162,43 +166,34 @@ Other targets:
   cut out. None changes a top port (`signoff/pending`); `make
   masking-checks` runs a checker for each on every bench run. The grade's
   row is the same (survivors 12, 13, 18, 23 and 29). Both checks were run
-  again with signoff 1.6d on release 1.4's sources and left the same five.
-- The grade's top misses setup by 0.0026 ns at one endpoint, from
-  `m_axis_tready` through the merger's ready select to
-  `u_merger/m_axis_tdata[1]` (`signoff/pending`). Three ECO attempts were
-  made (the slow-driver step, buffers beside one-size gates, and gate
-  sizing at the slow corner alone), and the layout kept is the best of
-  them (`runs/release_1.4.rst`, section 2.3).
-- A clean-clone `make signoff` (commit 23473cf) rebuilt both partitions
-  and the grade's top byte for byte. The release's top parted from the
-  working build at global placement and failed sign-off's `electrical`
-  check on one SRAM input (`u_point_fifo` `A_DIN[20]`, 0.622 ns against
-  0.595 ns), because the top's ECO lacked the partition's SRAM input step.
-  The top's ECO now runs that step. On trial copies, sign-off's
-  `electrical` and `slack` checks pass on the clone's release top (setup
-  +0.235 ns) and on the grade's top (setup +0.043 ns, which would close the
-  grade's setup row); the whole sign-off of those trials has not been run
-  to the end, so the figures above are of the layouts on record, which
-  predate the step (`runs/release_1.4.rst`, section 6). Global placement of
-  the release's top does not repeat exactly between checkouts.
+  again with signoff 1.6d on release 1.4's sources and final layouts and
+  left the same five.
+- Global placement of the release's top does not repeat exactly between
+  checkouts. A clean-clone `make signoff` (commit 23473cf) rebuilt both
+  partitions and the grade's top byte for byte, but the release's top
+  parted from the working build at global placement and failed sign-off's
+  `electrical` check on one SRAM input (`u_point_fifo` `A_DIN[20]`,
+  0.622 ns against 0.595 ns), because the top's ECO then lacked the
+  partition's SRAM input step. The top's ECO now runs it (commit e7654fa).
+  Both tops on record were made again by that ECO from their balanced
+  databases; the grade's came out byte-equal to a trial of it on the clone,
+  and on the clone's release top the same ECO gave `electrical` and `slack`
+  passes (setup +0.235 ns), whose whole sign-off was not run
+  (`runs/release_1.4.rst`, section 6).
 - Found by reading the RTL and left alone (not simulated): when both banks
   of a partition drop a share in the same cycle, `st_drop` gives one pulse
   for the two, so `BUSY_DROPS` would count one share fewer than were
   dropped (`rtl/chan/hist_chan.sv`). It needs a pending close in both
   banks at once.
-- Found by the testbench and left open: the Python reference
-  model issues an early end's lower close in cycle k rather than k + 1
-  (specification, section 4.4), and the testbench's model decides the
-  shadow copy from the reset port at ts + 7 rather than from the AXI
-  domain at ts + 4.
+- Found by the testbench and left open: the Python reference model issues
+  an early end's lower close in cycle k rather than k + 1 (specification,
+  section 4.4), and the testbench's model decides the shadow copy from the
+  reset port at ts + 7 rather than from the AXI domain at ts + 4.
 - `make GRADE=125 grade-bench` timed out twice here in its Verilator build
   (20 and 30 minutes) beside sign-off runs. With an hour's limit and the
   split, -O1 build it passed in continuous integration on release 1.4's
   sources.
-- The stricter antenna deck of the kit's antenna rules (diodes joined only
-  by higher metal not counted) gave no item on either top's GDS, the
-  partitions included; it was not seen to fail on a bad input here. The
-  hand-off SDC was read by OpenSTA only.
+- The hand-off SDC was read by OpenSTA only.
 
 ## Tools
 
