@@ -269,6 +269,8 @@ The working build's tops were then made again by the top's ECO of commit
 e7654fa from their balanced databases. The grade's came out byte-equal
 (DEF) to its trial, and the release's, on the working build's own
 placement, had one SRAM input buffered (the clone's had two). Their whole
-sign-off is that of section 3, with the figures of sections 2.3 and 4. The
-whole sign-off of the clone's release top with the step was not run, and
-``make signoff`` was not repeated on a clean clone of the final commit.
+sign-off is that of section 3, with the figures of sections 2.3 and 4. A
+whole sign-off run of the clone's release top with the step, without
+``--record``, ended SIGNOFF OPEN: 29 checks pass, setup +0.235 ns, hold
++0.064 ns, and the mutant row is open with the same survivors. ``make
+signoff`` was not repeated on a clean clone of the final commit.

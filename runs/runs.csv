@@ -97,3 +97,4 @@ hist_top_125_r14_weak_floor,top,signoff,-0.0026,-0.0026,0.054,0,,,grade top ECO 
 hist_top_125_r14_slow_sizing,top,signoff,-0.033,-0.056,,0,,,gate sizing at the slow corner alone on the kept ECO's result (3 cells, 6 nets routed again); not kept
 hist_top_r14_eco_sram,top,signoff,0.294,0.00,0.068,0,0,274083,top ECO of commit e7654fa (SRAM input step) on the working build's balanced top; every check passes but mutants (tool:); --record run
 hist_top_125_r14_eco_sram,top,signoff,0.043,0.00,0.054,0,0,285445,grade top ECO of commit e7654fa (SRAM input step before the slow-driver step); DEF byte-equal to the clone trial; every check passes but mutants (tool:); --record run
+hist_top_r14_clone_eco_sram,top,signoff,0.235,0.00,0.064,0,0,273940,clean clone's release top (its own global placement) with the top ECO of commit e7654fa; whole sign-off without --record: every check passes but mutants (tool:)

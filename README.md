@@ -176,10 +176,12 @@ Other targets:
   0.622 ns against 0.595 ns), because the top's ECO then lacked the
   partition's SRAM input step. The top's ECO now runs it (commit e7654fa).
   Both tops on record were made again by that ECO from their balanced
-  databases; the grade's came out byte-equal to a trial of it on the clone,
-  and on the clone's release top the same ECO gave `electrical` and `slack`
-  passes (setup +0.235 ns), whose whole sign-off was not run
-  (`runs/release_1.4.rst`, section 6).
+  databases; the grade's came out byte-equal to a trial of it on the clone.
+  On the clone's own release top the same ECO gave SIGNOFF OPEN in a whole
+  sign-off run without `--record`: 29 checks pass, setup +0.235 ns, hold
+  +0.064 ns, and the mutant row is open as on the working build's
+  (`runs/release_1.4.rst`, section 6). `make signoff` was not repeated on a
+  clean clone of the final commit.
 - Found by reading the RTL and left alone (not simulated): when both banks
   of a partition drop a share in the same cycle, `st_drop` gives one pulse
   for the two, so `BUSY_DROPS` would count one share fewer than were
